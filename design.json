@@ -1,0 +1,85 @@
+{
+  "top": "gju",
+  "files": [
+    "rtl/gju_sync_cell.v",
+    "rtl/gju_reset_sync.v",
+    "rtl/gju_clock_gate.v",
+    "rtl/sram_run_store.v",
+    "rtl/sram_staging.v",
+    "rtl/gju_mbist.v",
+    "rtl/gju_apb_slave.v",
+    "rtl/gju_regfile.v",
+    "rtl/gju_bitonic_sort4.v",
+    "rtl/gju_input.v",
+    "rtl/gju_serial_merge.v",
+    "rtl/gju_lane.v",
+    "rtl/gju_level_b.v",
+    "rtl/gju_merge_unit.v",
+    "rtl/gju_merge_tree.v",
+    "rtl/gju_dim_input.v",
+    "rtl/gju_join.v",
+    "rtl/gju_reducer.v",
+    "rtl/gju_result.v",
+    "rtl/gju.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "gju_tb",
+    "files": [
+      "tb/gju_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/gju_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/gju_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lane_cycles_per_run",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A Hybrid Design for High Performance Large-scale Sorting on FPGA"
+    ]
+  }
+}

@@ -1,0 +1,22 @@
+// Behavioural model of the 256x64 single-port run-store macro.
+module fakeram_256x64 (
+  output reg [63:0] rd_out,
+  input      [7:0]  addr_in,
+  input             we_in,
+  input      [63:0] wd_in,
+  input             clk,
+  input             ce_in
+);
+
+  reg [63:0] memory [0:255];
+
+  // Write replaces the word, and a read during a write returns the old word
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
