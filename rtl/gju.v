@@ -93,7 +93,8 @@ module gju #(
   );
 
   // PROBE INPUT
-  wire               ports_enable = ~bist_running;
+  // The start pulse closes the ports one cycle before the controller reports running
+  wire               ports_enable = ~(bist_start | bist_running);
   wire               input_probe_ready;
   wire [LANES-1:0]   input_lane_valid;
   wire [64*LANES-1:0] input_lane_row;
@@ -347,8 +348,7 @@ module gju #(
     .request_wdata     (request_wdata),
     .acknowledge       (acknowledge),
     .acknowledge_rdata (acknowledge_rdata),
-    .acknowledge_error (acknowledge_error),
-    .core_reset        (rst)
+    .acknowledge_error (acknowledge_error)
   );
 
   wire busy = input_busy | (|lane_busy) | level_b_busy | tree_busy | dim_busy | back_end_busy;
