@@ -349,7 +349,7 @@ Built-in self-test
 
 A write of 1 to ``BIST_CONTROL.START`` is accepted only when the block is idle: no row of a run or table and no
 result is inside it, the input is between runs and no probe or dimension transfer takes place in the cycle of the
-decision. Otherwise the start is refused. ``STATUS.BIST_REFUSED`` is then set, and nothing else changes.
+decision. Otherwise, and always while a BIST run is in progress, the start is refused. ``STATUS.BIST_REFUSED`` is then set, and nothing else changes.
 
 An accepted start clears ``BIST_FAIL``, ``BIST_DONE`` and ``BIST_REFUSED`` and runs March C- on all 18 macros in
 parallel. From the cycle after the start until the end, ``probe_ready`` and ``dim_ready`` are low, so no beat can be

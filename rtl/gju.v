@@ -107,6 +107,7 @@ module gju #(
   gju_input #(.LANES(LANES)) u_input (
     .clk                (clk),
     .rst                (rst),
+    .test_enable        (test_enable),
     .enable             (ports_enable),
     .probe_data         (probe_data),
     .probe_valid        (probe_valid),

@@ -1,0 +1,687 @@
+#!/usr/bin/env python3
+import argparse
+import random
+import sys
+from collections import deque
+
+RESERVED = 0xFFFFFFFF
+BANK_WORDS = 256
+SEGMENT_ROWS = 32
+READ_WINDOW = 4          # reads issued before the first of them updates the frontier
+UNKNOWN, KNOWN, EXHAUSTED = 0, 1, 2
+
+
+def key_of(row):
+    return row >> 32
+
+
+class Geometry:
+    def __init__(self, lanes):
+        self.lanes = lanes
+        self.rows_per_lane = 1024 // lanes
+        self.segments = self.rows_per_lane // SEGMENT_ROWS
+        self.banks_per_parity = self.rows_per_lane // BANK_WORDS
+        # rows above the frontier minimum, at most READ_WINDOW per other segment plus the head tail
+        self.above_bound = READ_WINDOW * self.segments - 1
+        self.start_rows = self.above_bound + 2
+        self.buffer_rows = self.start_rows + READ_WINDOW
+
+
+# INPUT: framing, padding, four-row sorter, serializers, alignment delay
+
+class Input:
+    SORT_STAGES = 3
+
+    def __init__(self, geometry, beats):
+        self.geometry = geometry
+        self.beats = beats                  # list of (rows, last) or None for an idle cycle
+        self.position = 0
+        self.ready = 1
+        self.state = "run"
+        self.count = 0
+        self.main = None
+        self.skid = None
+        self.stages = [None] * self.SORT_STAGES
+        self.next_lane = 0
+        lanes = geometry.lanes
+        self.serializer = [None] * lanes    # [rows, index]
+        self.delay = [[None] * (lanes - 1 - lane) for lane in range(lanes)]
+
+    def lane_valid(self, lane):
+        line = self.delay[lane]
+        if line:
+            return line[-1] is not None
+        return self.serializer[lane] is not None
+
+    def lane_row(self, lane):
+        line = self.delay[lane]
+        if line:
+            return line[-1]
+        rows, index = self.serializer[lane]
+        return rows[index]
+
+    def step(self, lane_ready):
+        lanes = self.geometry.lanes
+
+        # LANE SIDE
+        advance = []
+        for lane in range(lanes):
+            advance.append(not self.lane_valid(lane) or lane_ready[lane])
+        can_load = []
+        for lane in range(lanes):
+            held = self.serializer[lane]
+            can_load.append(held is None or (held[1] == 3 and advance[lane]))
+
+        # SORTER ADVANCE
+        out = self.stages[-1]
+        taken = out is not None and can_load[self.next_lane]
+        sort_advance = out is None or taken
+        main_load = self.main is None or sort_advance
+
+        # PROBE PORT
+        offered = self.beats[self.position] if self.position < len(self.beats) else None
+        accept = offered is not None and self.ready
+        if accept:
+            self.position += 1
+        elif self.position < len(self.beats) and self.beats[self.position] is None:
+            self.position += 1
+        into_pipe = accept and self.state == "run"
+
+        # FRAMING
+        pad_push = self.state == "pad" and main_load and self.skid is None
+        next_state = self.state
+        next_count = self.count
+        if into_pipe:
+            rows, last = offered
+            if last:
+                next_state = "run" if self.count == 255 else "pad"
+                next_count = (self.count + 1) % 256
+            elif self.count == 255:
+                next_state = "discard"
+                next_count = 0
+            else:
+                next_count = self.count + 1
+        elif accept and self.state == "discard":
+            if offered[1]:
+                next_state = "run"
+        elif pad_push:
+            next_count = (self.count + 1) % 256
+            if self.count == 255:
+                next_state = "run"
+
+        # SERIALIZERS AND DELAY LINES
+        for lane in range(lanes):
+            if not advance[lane]:
+                continue
+            line = self.delay[lane]
+            held = self.serializer[lane]
+            emitted = None
+            if held is not None:
+                emitted = held[0][held[1]]
+            if line:
+                for stage in range(len(line) - 1, 0, -1):
+                    line[stage] = line[stage - 1]
+                line[0] = emitted
+            if held is not None:
+                if held[1] == 3:
+                    self.serializer[lane] = None
+                else:
+                    held[1] += 1
+        if taken:
+            self.serializer[self.next_lane] = [out, 0]
+            self.next_lane = (self.next_lane + 1) % lanes
+
+        # SORTER PIPELINE
+        if sort_advance:
+            for stage in range(self.SORT_STAGES - 1, 0, -1):
+                self.stages[stage] = self.stages[stage - 1]
+            self.stages[0] = self.main
+            if self.stages[-1] is not None:
+                self.stages[-1] = sorted(self.stages[-1], key=key_of)
+        if main_load:
+            if self.skid is not None:
+                self.main = self.skid
+                self.skid = None
+            elif into_pipe:
+                self.main = list(offered[0])
+                into_pipe = False
+            elif pad_push:
+                self.main = [RESERVED << 32] * 4
+            else:
+                self.main = None
+        if into_pipe:
+            self.skid = list(offered[0])
+
+        self.state = next_state
+        self.count = next_count
+        self.ready = int(self.state == "discard" or (self.state == "run" and self.skid is None))
+
+
+# SERIAL MERGE STAGE
+
+class SerialMerge:
+    def __init__(self, block):
+        self.block = block
+        self.capacity = block + 1
+        self.heads = [None, None]
+        self.lists = [deque(), deque()]
+        self.in_count = 0
+        self.in_list = 0
+        self.taken = [0, 0]
+        self.peak_slots = 0
+
+    def total(self):
+        return sum(h is not None for h in self.heads) + len(self.lists[0]) + len(self.lists[1])
+
+    def exhausted(self, which):
+        return self.taken[which] == self.block
+
+    def out_valid(self):
+        return all(self.heads[w] is not None or self.exhausted(w) for w in (0, 1))
+
+    def select(self):
+        if self.exhausted(0):
+            return 1
+        if self.exhausted(1):
+            return 0
+        return 1 if key_of(self.heads[1]) < key_of(self.heads[0]) else 0
+
+    def out_row(self):
+        return self.heads[self.select()]
+
+    def in_ready(self, fire):
+        return self.total() < self.capacity or fire
+
+    def step(self, fire, arrive, row):
+        if fire:
+            which = self.select()
+            self.heads[which] = self.lists[which].popleft() if self.lists[which] else None
+            self.taken[which] += 1
+            if self.taken[0] == self.block and self.taken[1] == self.block:
+                self.taken = [0, 0]
+        if arrive:
+            which = self.in_list
+            if self.heads[which] is None:
+                assert not self.lists[which]
+                self.heads[which] = row
+            else:
+                self.lists[which].append(row)
+            self.in_count += 1
+            if self.in_count == self.block:
+                self.in_count = 0
+                self.in_list ^= 1
+        slots = len(self.lists[0]) + len(self.lists[1])
+        self.peak_slots = max(self.peak_slots, slots)
+        if slots > self.block:
+            raise AssertionError("serial merge %d needs %d slots" % (self.block, slots))
+
+
+# LANE: formation, level-A banks, S-way merge
+
+class Lane:
+    def __init__(self, geometry):
+        self.geometry = geometry
+        self.stages = [SerialMerge(4), SerialMerge(8), SerialMerge(16)]
+        banks = 2 * geometry.banks_per_parity
+        self.memory = [[None] * BANK_WORDS for _ in range(banks)]
+        self.bank_port = [None] * banks        # (is_write, address, data) driven this cycle
+        self.macro_out = None                  # (bank, data) macro output register
+        self.read_data = None                  # wrapper output register
+
+        # level-A write side
+        self.write_count = 0
+        self.write_parity = 0
+        self.bank_full = [False, False]
+
+        # read side
+        self.read_parity = 0
+        self.read_count = 0
+        self.head_count = 0
+        self.pointer = [0] * geometry.segments
+        self.tags = deque([None, None, None])   # read tags, oldest last
+        self.frontier = [[UNKNOWN, 0, s] for s in range(geometry.segments)]
+        self.frontier_parity = 0
+        self.arrived = 0
+        self.arrival = None                     # (parity, row)
+        self.buffer = []                        # sorted (parity, row)
+        self.reserved = 0
+        self.pop_parity = 0
+        self.pop_count = 0
+        self.queue = deque()
+
+        # observation
+        self.read_cycles = {}                   # run -> list of issue cycles
+        self.write_cycles = {}
+        self.runs_read = 0
+        self.runs_written = 0
+        self.peak_buffer = 0
+        self.peak_reserved = 0
+        self.conflicts = 0
+
+    # registered outputs
+    def out_valid(self):
+        return len(self.queue) > 0
+
+    def out_row(self):
+        return self.queue[0]
+
+    def order(self, parity):
+        return parity ^ self.pop_parity
+
+    def safe(self):
+        parity, row = self.buffer[0]
+        state, key, _ = self.frontier[0]
+        if self.order(self.frontier_parity) == 1:
+            return True
+        if state == UNKNOWN:
+            return False
+        if state == EXHAUSTED:
+            return True
+        return key_of(row) <= key
+
+    def arrival_before_head(self):
+        parity, row = self.arrival
+        head_parity, head_row = self.buffer[0]
+        return (self.order(parity), key_of(row)) < (self.order(head_parity), key_of(head_row))
+
+    def read_choice(self):
+        g = self.geometry
+        if not self.bank_full[self.read_parity] or self.reserved >= g.buffer_rows:
+            return None
+        if self.head_count < g.segments:
+            return self.head_count
+        for position in range(READ_WINDOW):
+            state, key, segment = self.frontier[position]
+            if state == KNOWN and self.pointer[segment] < SEGMENT_ROWS:
+                return segment
+        return None
+
+    def in_ready(self):
+        return self.stages[0].in_ready(self.fire[0])
+
+    def prepare(self):
+        # ready chain, from the writer back to the lane input
+        write_ready = not self.bank_full[self.write_parity]
+        self.fire = [False, False, False]
+        ready = write_ready
+        for stage in (2, 1, 0):
+            self.fire[stage] = self.stages[stage].out_valid() and ready
+            ready = self.stages[stage].in_ready(self.fire[stage])
+        self.pop_decision = (len(self.buffer) > 0 and self.safe() and len(self.queue) < 2
+                             and (self.arrival is None or not self.arrival_before_head())
+                             and (self.pop_count != 0 or self.order(self.frontier_parity) == 1
+                                  or self.arrived >= self.geometry.start_rows))
+        self.choice = self.read_choice()
+
+    def step(self, cycle, in_valid, in_row, out_pop):
+        g = self.geometry
+        arrive = in_valid and self.in_ready()
+
+        # BANKS: the port flops of the previous cycle act now
+        landing_data = self.read_data
+        self.read_data = self.macro_out
+        self.macro_out = None
+        for bank, port in enumerate(self.bank_port):
+            if port is None:
+                continue
+            is_write, address, data = port
+            if is_write:
+                self.memory[bank][address] = data
+            else:
+                self.macro_out = (bank, self.memory[bank][address])
+        self.bank_port = [None] * len(self.bank_port)
+
+        # FORMATION
+        rows = [self.stages[s].out_row() if self.fire[s] else None for s in range(3)]
+        self.stages[0].step(self.fire[0], arrive, in_row)
+        self.stages[1].step(self.fire[1], self.fire[0], rows[0])
+        self.stages[2].step(self.fire[2], self.fire[1], rows[1])
+        write_request = None
+        if self.fire[2]:
+            half = self.write_count // BANK_WORDS
+            bank = self.write_parity * g.banks_per_parity + half
+            write_request = (bank, self.write_count % BANK_WORDS, rows[2])
+            run = self.runs_written
+            self.write_cycles.setdefault(run, []).append(cycle)
+            self.write_count += 1
+            if self.write_count == g.rows_per_lane:
+                self.write_count = 0
+                self.bank_full[self.write_parity] = True
+                self.write_parity ^= 1
+                self.runs_written += 1
+
+        # READ ISSUE
+        read_request = None
+        if self.choice is not None:
+            segment = self.choice
+            index = SEGMENT_ROWS * segment + self.pointer[segment]
+            bank = self.read_parity * g.banks_per_parity + index // BANK_WORDS
+            read_request = (bank, index % BANK_WORDS)
+            last_row = self.pointer[segment] == SEGMENT_ROWS - 1
+            last_run = self.read_count == g.rows_per_lane - 1
+            tag = (segment, last_row, last_run, self.read_parity)
+            self.read_cycles.setdefault(self.runs_read, []).append(cycle)
+            self.pointer[segment] += 1
+            if self.head_count < g.segments:
+                self.head_count += 1
+            self.reserved += 1
+            self.read_count += 1
+            if last_run:
+                self.bank_full[self.read_parity] = False
+                self.read_parity ^= 1
+                self.read_count = 0
+                self.head_count = 0
+                self.pointer = [0] * g.segments
+                self.runs_read += 1
+        else:
+            tag = None
+
+        if write_request and read_request and write_request[0] == read_request[0]:
+            self.conflicts += 1
+        if write_request:
+            bank, address, data = write_request
+            self.bank_port[bank] = (True, address, data)
+        if read_request:
+            bank, address = read_request
+            self.bank_port[bank] = (False, address, None)
+
+        # OUTPUT QUEUE
+        if out_pop:
+            self.queue.popleft()
+        if self.pop_decision:
+            parity, row = self.buffer.pop(0)
+            self.queue.append(row)
+            self.reserved -= 1
+            self.pop_count += 1
+            if self.pop_count == g.rows_per_lane:
+                self.pop_count = 0
+                self.pop_parity ^= 1
+
+        # SORTED BUFFER INSERT
+        if self.arrival is not None:
+            parity, row = self.arrival
+            rank = (self.order(parity), key_of(row))
+            position = len(self.buffer)
+            for index, (p, r) in enumerate(self.buffer):
+                if rank < (self.order(p), key_of(r)):
+                    position = index
+                    break
+            self.buffer.insert(position, self.arrival)
+            if len(self.buffer) > g.buffer_rows:
+                raise AssertionError("prefetch buffer overflow")
+            self.arrival = None
+
+        # READ DATA: frontier update and arrival register
+        landing = self.tags.pop()
+        if landing is not None:
+            segment, last_row, last_run, parity = landing
+            bank, data = landing_data
+            self.arrival = (parity, data)
+            if last_run:
+                self.frontier = [[UNKNOWN, 0, s] for s in range(g.segments)]
+                self.frontier_parity ^= 1
+                self.arrived = 0
+            else:
+                self.arrived += 1
+                entry = next(e for e in self.frontier if e[2] == segment)
+                self.frontier.remove(entry)
+                value = [EXHAUSTED if last_row else KNOWN, key_of(data), segment]
+                position = len(self.frontier)
+                for index, other in enumerate(self.frontier):
+                    if (value[0], value[1]) < (other[0], other[1]):
+                        position = index
+                        break
+                self.frontier.insert(position, value)
+        self.tags.appendleft(tag)
+
+        self.peak_buffer = max(self.peak_buffer, len(self.buffer))
+        self.peak_reserved = max(self.peak_reserved, self.reserved)
+
+
+# STIMULUS
+
+def lane_keys(pattern, geometry, run, generator):
+    lanes = geometry.lanes
+    per_lane = geometry.rows_per_lane
+    if pattern == "ascending":
+        keys = [run * 1024 + i for i in range(1024)]
+    elif pattern == "descending":
+        keys = [0x7FFFFFFF - run * 1024 - i for i in range(1024)]
+    elif pattern == "single":
+        keys = [0x1234] * 1024
+    elif pattern == "random":
+        keys = [generator.randrange(0, RESERVED) for _ in range(1024)]
+    elif pattern == "duplicates":
+        keys = [generator.randrange(0, 4) for _ in range(1024)]
+    elif pattern == "interleaved":
+        # every segment of a lane holds every S-th key, so the merge visits the segments in turn
+        segments = geometry.segments
+        keys = [0] * 1024
+        for lane in range(lanes):
+            for j in range(per_lane):
+                value = (j % SEGMENT_ROWS) * segments + j // SEGMENT_ROWS
+                beat = (j // 4) * lanes + lane
+                keys[4 * beat + j % 4] = value
+    elif pattern == "blocks":
+        # each segment a narrow key range, ranges ordered opposite to arrival
+        segments = geometry.segments
+        keys = [0] * 1024
+        for lane in range(lanes):
+            for j in range(per_lane):
+                value = (segments - 1 - j // SEGMENT_ROWS) * 1000 + generator.randrange(0, 1100)
+                beat = (j // 4) * lanes + lane
+                keys[4 * beat + j % 4] = value
+    else:
+        raise ValueError(pattern)
+    return keys
+
+
+def make_beats(keys, generator, length=256):
+    rows = [(k << 32) | generator.randrange(0, 1 << 32) for k in keys]
+    beats = []
+    for t in range(length):
+        beats.append((rows[4 * t:4 * t + 4], t == length - 1))
+    return beats
+
+
+# SIMULATION
+
+class Result:
+    pass
+
+
+def simulate(geometry, patterns, pause=0, level_b=None, seed=1, short=None, max_cycles=40000):
+    generator = random.Random(seed)
+    stream = []
+    expected = []
+    for run, pattern in enumerate(patterns):
+        keys = lane_keys(pattern, geometry, run, generator)
+        length = 256
+        if short is not None and run == short[0]:
+            length = short[1]
+        beats = make_beats(keys, generator, length)
+        stream.extend(beats)
+        padded = [b[0] for b in beats] + [[RESERVED << 32] * 4] * (256 - length)
+        per_lane = [[] for _ in range(geometry.lanes)]
+        for t, rows in enumerate(padded):
+            per_lane[t % geometry.lanes].extend(rows)
+        expected.append(per_lane)
+        stream.extend([None] * pause)
+
+    source = Input(geometry, stream)
+    lanes = [Lane(geometry) for _ in range(geometry.lanes)]
+    outputs = [[] for _ in range(geometry.lanes)]
+    pop_cycles = []
+    total = len(patterns) * 1024
+    popped = 0
+    cycle = 0
+    while popped < total:
+        if cycle > max_cycles:
+            raise AssertionError("no progress: %d of %d rows after %d cycles" % (popped, total, cycle))
+        for lane in lanes:
+            lane.prepare()
+        level_b_ready = level_b is None or level_b(cycle)
+        out_pop = level_b_ready and all(lane.out_valid() for lane in lanes)
+        if out_pop:
+            for i, lane in enumerate(lanes):
+                outputs[i].append(lane.out_row())
+            pop_cycles.append(cycle)
+            popped += geometry.lanes
+        lane_ready = [lane.in_ready() for lane in lanes]
+        lane_in = [(source.lane_valid(i), source.lane_row(i) if source.lane_valid(i) else None)
+                   for i in range(geometry.lanes)]
+        source.step(lane_ready)
+        for i, lane in enumerate(lanes):
+            valid, row = lane_in[i]
+            lane.step(cycle, valid and lane_ready[i], row, out_pop)
+        cycle += 1
+
+    result = Result()
+    result.lanes = lanes
+    result.outputs = outputs
+    result.expected = expected
+    result.pop_cycles = pop_cycles
+    result.cycles = cycle
+    return result
+
+
+# CHECKS
+
+def check(geometry, result, full_rate):
+    errors = []
+    r = geometry.rows_per_lane
+    runs = len(result.expected)
+    for i, lane in enumerate(result.lanes):
+        if lane.conflicts:
+            errors.append("lane %d: %d cycles with a read and a write on one bank" % (i, lane.conflicts))
+        for run in range(runs):
+            got = result.outputs[i][run * r:(run + 1) * r]
+            want = sorted(result.expected[run][i], key=key_of)
+            if [key_of(x) for x in got] != [key_of(x) for x in want] or sorted(got) != sorted(want):
+                errors.append("lane %d run %d: output is not the sorted input" % (i, run))
+            reads = lane.read_cycles.get(run, [])
+            writes = lane.write_cycles.get(run, [])
+            if len(reads) != r or len(writes) != r:
+                errors.append("lane %d run %d: %d writes and %d reads" % (i, run, len(writes), len(reads)))
+                continue
+            if full_rate and reads[-1] - reads[0] != r - 1:
+                errors.append("lane %d run %d: read phase spans %d cycles" % (i, run, reads[-1] - reads[0] + 1))
+            if full_rate and writes[-1] - writes[0] != r - 1:
+                errors.append("lane %d run %d: write phase spans %d cycles" % (i, run, writes[-1] - writes[0] + 1))
+            if full_rate and reads[0] != writes[-1] + 1:
+                errors.append("lane %d run %d: read phase starts %d cycles after the writes"
+                              % (i, run, reads[0] - writes[-1]))
+            if run >= 2 and writes[0] <= lane.read_cycles[run - 2][-1]:
+                errors.append("lane %d run %d: written before run %d was read out" % (i, run, run - 2))
+    pops = result.pop_cycles
+    starts = [pops[run * r] for run in range(runs)]
+    periods = [b - a for a, b in zip(starts, starts[1:])]
+    if full_rate:
+        bubbles = (pops[-1] - pops[0] + 1) - len(pops)
+        if bubbles:
+            errors.append("%d bubbles in the output stream" % bubbles)
+        if any(p != r for p in periods):
+            errors.append("run periods %s" % periods)
+    return errors, periods
+
+
+PATTERNS = ["ascending", "descending", "single", "random", "duplicates", "interleaved", "blocks"]
+
+
+def cases():
+    listed = []
+    for pattern in PATTERNS:
+        listed.append((pattern, "steady", [pattern] * 4, 0, None, None))
+    listed.append(("mixed", "steady", PATTERNS, 0, None, None))
+    for pattern in ("ascending", "random", "interleaved"):
+        listed.append((pattern, "pause", [pattern] * 3, 700, None, None))
+    listed.append(("random", "short run", ["random"] * 3, 0, None, (1, 100)))
+    for pattern in ("ascending", "single", "random", "interleaved"):
+        listed.append((pattern, "pop 60%", [pattern] * 4, 0, "random", None))
+    listed.append(("interleaved", "pop stops", ["interleaved"] * 4, 0, "stop", None))
+    return listed
+
+
+def needed_start(lanes, runs, seed):
+    # smallest start threshold, with its buffer, that still runs without a bubble
+    def passes(start):
+        geometry = Geometry(lanes)
+        geometry.start_rows = start
+        geometry.buffer_rows = start + READ_WINDOW
+        try:
+            result = simulate(geometry, runs, seed=seed, max_cycles=3000 * lanes)
+            errors, _ = check(geometry, result, True)
+        except AssertionError as error:
+            errors = [str(error)]
+        return not errors
+
+    low, high = 1, Geometry(lanes).start_rows
+    if not passes(high):
+        return "> %d" % high
+    while low < high:
+        middle = (low + high) // 2
+        if passes(middle):
+            high = middle
+        else:
+            low = middle + 1
+    return str(low)
+
+
+def level_b_pattern(kind, seed):
+    if kind is None:
+        return None
+    if kind == "stop":
+        return lambda cycle: not 500 <= cycle < 1500
+    generator = random.Random(seed + 7)
+    return lambda cycle: generator.random() < 0.6
+
+
+def report(seed):
+    failures = 0
+    for lanes in (4, 2):
+        geometry = Geometry(lanes)
+        print("LANES=%d  R=%d  S=%d  frontier bound %d rows  start after %d rows  buffer %d rows"
+              % (lanes, geometry.rows_per_lane, geometry.segments, geometry.above_bound,
+                 geometry.start_rows, geometry.buffer_rows))
+        print("  %-12s %-10s %7s %8s %8s %8s %12s  %s" % ("pattern", "case", "period", "buffer", "needed",
+                                                          "reserved", "merge slots", "result"))
+        for pattern, case, runs, pause, level_b, short in cases():
+            result = simulate(geometry, runs, pause, level_b_pattern(level_b, seed), seed, short)
+            full_rate = case == "steady"
+            errors, periods = check(geometry, result, full_rate)
+            if case == "pause":
+                r = geometry.rows_per_lane
+                for run in range(len(runs) - 1):
+                    last_pop = result.pop_cycles[(run + 1) * r - 1]
+                    first_write = min(lane.write_cycles[run + 1][0] for lane in result.lanes)
+                    if last_pop >= first_write:
+                        errors.append("run %d left only behind run %d" % (run, run + 1))
+            buffer_peak = max(lane.peak_buffer for lane in result.lanes)
+            reserved_peak = max(lane.peak_reserved for lane in result.lanes)
+            slots = "/".join(str(max(lane.stages[s].peak_slots for lane in result.lanes)) for s in range(3))
+            needed = "-"
+            if full_rate:
+                needed = needed_start(lanes, runs, seed)
+            period = str(max(periods)) if periods else "-"
+            print("  %-12s %-10s %7s %8d %8s %8d %12s  %s" % (pattern, case, period, buffer_peak, needed,
+                                                             reserved_peak, slots, "ok" if not errors else "FAIL"))
+            for error in errors[:6]:
+                print("      " + error)
+            failures += bool(errors)
+        print()
+    if failures:
+        print("LANE SCHEDULE FAIL (%d cases)" % failures)
+        return 1
+    print("LANE SCHEDULE PASS")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+    sys.exit(report(args.seed))
+
+
+if __name__ == "__main__":
+    main()
