@@ -241,15 +241,22 @@ The sort engine takes one row per lane per cycle, so the block completes one run
 with four lanes) when all three of the following hold:
 
 - ``res_ready`` is high and both inputs offer their next beat in every cycle in which the block is ready for it.
-- Over the run's keys in sorted order, the table never runs ahead of the probe rows by more than the join can absorb.
-  With ``b`` counting sorted probe beats of ``LANES`` rows, the number of table rows (fillers and ignored rows
-  included) whose key is below the first key of beat ``b + 1`` is at most ``2 * (b + 1) + 4``, and the table rows
-  above the run's last key number at most 4.
-- In any ``W`` consecutive sorted probe beats there are at most ``W + 8`` records, and a run has at most 255 records.
+- Table rows keep pace with the run. Number the rows of consecutive tables end to end, fillers and ignored rows
+  included, and the sorted probe beats of consecutive runs likewise. A beat's floor ``A(b)`` is its table's first row
+  for the first beat of a run, and otherwise the first table row that is neither a filler nor below the beat's first
+  key, never past the table's last row. Its reach ``N(b)`` is just past the first non-filler row at or above its last
+  non-reserved key, or just past the table's last row when there is none, and always for the run's last beat. For
+  every pair of beats ``j <= b``, ``N(b) - A(j) <= 4 + 2 * (b - j)``.
+- In any ``W`` consecutive sorted probe beats, the records whose key's last probe row lies in them, plus one for each
+  run that ends in them, number at most ``W + 7``. Back-to-back runs therefore have at most ``1024 / LANES - 1``
+  records each.
 
-The exact conditions and the cost of breaking each are derived in the specification, section Throughput. A row that
-is not queued behind other rows reaches the result port at most 10 cycles after its level-B read address is
-registered.
+A table with ``U`` rows at or above the first key of its run's last beat costs ``ceil((U - 4) / 2)`` cycles when
+``U > 4``, and each result beat beyond the third condition costs one cycle. The specification (``join.rst``) gives the
+exact rules.
+
+A row that is not queued behind other rows reaches the result port at most 10 cycles after its level-B read address
+is registered.
 
 Registers
 ---------

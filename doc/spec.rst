@@ -213,19 +213,20 @@ is registered. The budget, by the cycle in which the row is held:
    * - 6
      - Root output.
    * - 7
-     - Join.
+     - Join beat register.
    * - 8
-     - Reducer.
+     - Join output register.
    * - 9
+     - Reducer segment register.
+   * - 10
      - Record register driving ``res_data``.
 
-One cycle is spare.
+The spare cycle of the plan's budget goes to the reducer's second stage, so the 10-cycle target is met with no margin.
 
 Throughput
 ----------
 
-To be derived with the join and the result stage: the exact form of the three conditions in ``interface.rst`` and the
-period when each is broken.
+The exact throughput conditions, their derivation and the period when each is broken are in ``join.rst``.
 
 Clocks, resets and modes
 ------------------------

@@ -321,7 +321,100 @@ module gju #(
   endgenerate
 
   // JOIN, REDUCER AND RESULT PORT
-  //@@BACK_END@@
+  wire                 back_end_hold;
+  wire                 join_valid;
+  wire                 join_last;
+  wire [64*LANES-1:0]  join_probe;
+  wire [32*LANES-1:0]  join_payload;
+  wire [LANES-1:0]     join_matched;
+  wire [LANES-1:0]     join_end;
+  wire                 join_busy;
+
+  gju_join #(.LANES(LANES)) u_join (
+    .clk           (clk),
+    .rst           (rst),
+    .test_enable   (test_enable),
+    .tree_valid    (tree_valid),
+    .tree_beat     (tree_beat),
+    .tree_parity   (tree_parity),
+    .tree_ready    (tree_ready),
+    .dim_out_valid (dim_out_valid),
+    .dim_out_beat  (dim_out_beat),
+    .dim_out_last  (dim_out_last),
+    .dim_out_pop   (dim_out_pop),
+    .hold          (back_end_hold),
+    .join_valid    (join_valid),
+    .join_last     (join_last),
+    .join_probe    (join_probe),
+    .join_payload  (join_payload),
+    .join_matched  (join_matched),
+    .join_end      (join_end),
+    .busy          (join_busy)
+  );
+
+  wire [LANES-1:0]    record_valid;
+  wire [32*LANES-1:0] record_key;
+  wire [32*LANES-1:0] record_payload;
+  wire [11*LANES-1:0] record_count;
+  wire [42*LANES-1:0] record_sum;
+  wire [32*LANES-1:0] record_minimum;
+  wire [32*LANES-1:0] record_maximum;
+  wire                trailer_valid;
+  wire [2:0]          next_entries;
+  wire                reducer_busy;
+
+  gju_reducer #(.LANES(LANES)) u_reducer (
+    .clk            (clk),
+    .rst            (rst),
+    .test_enable    (test_enable),
+    .hold           (back_end_hold),
+    .join_valid     (join_valid),
+    .join_last      (join_last),
+    .join_probe     (join_probe),
+    .join_payload   (join_payload),
+    .join_matched   (join_matched),
+    .join_end       (join_end),
+    .record_valid   (record_valid),
+    .record_key     (record_key),
+    .record_payload (record_payload),
+    .record_count   (record_count),
+    .record_sum     (record_sum),
+    .record_minimum (record_minimum),
+    .record_maximum (record_maximum),
+    .trailer_valid  (trailer_valid),
+    .next_entries   (next_entries),
+    .busy           (reducer_busy)
+  );
+
+  wire result_valid;
+  wire stat_record;
+  wire stat_run;
+  wire result_busy;
+
+  gju_result #(.LANES(LANES)) u_result (
+    .clk            (clk),
+    .rst            (rst),
+    .test_enable    (test_enable),
+    .record_valid   (record_valid),
+    .record_key     (record_key),
+    .record_payload (record_payload),
+    .record_count   (record_count),
+    .record_sum     (record_sum),
+    .record_minimum (record_minimum),
+    .record_maximum (record_maximum),
+    .trailer_valid  (trailer_valid),
+    .next_entries   (next_entries),
+    .hold           (back_end_hold),
+    .res_data       (res_data),
+    .res_valid      (result_valid),
+    .res_last       (res_last),
+    .res_ready      (res_ready),
+    .stat_record    (stat_record),
+    .stat_run       (stat_run),
+    .busy           (result_busy)
+  );
+
+  wire back_end_busy = join_busy | reducer_busy | result_busy;
 
   // REGISTERS
   wire        request;
