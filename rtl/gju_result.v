@@ -167,7 +167,8 @@ module gju_result #(
   wire [31:0]            output_maximum = output_fields[0 +: 32];
 
   assign res_valid = output_valid;
-  assign res_last = output_trailer;
+  // The trailer flag is a data register, so it is qualified to keep the port known while idle
+  assign res_last = output_valid & output_trailer;
   assign res_data = {output_trailer,
                      15'd0,
                      output_run,
