@@ -12,14 +12,19 @@
     "rtl/gju_bitonic_sort4.v",
     "rtl/gju_input.v",
     "rtl/gju_serial_merge.v",
+    "rtl/gju_beat_buffer.v",
+    "rtl/gju_beat_queue.v",
+    "rtl/gju_dim_input.v",
+    "rtl/gju_head_array.v",
+    "rtl/gju_join.v",
     "rtl/gju_lane.v",
     "rtl/gju_level_b.v",
-    "rtl/gju_merge_unit.v",
     "rtl/gju_merge_tree.v",
-    "rtl/gju_dim_input.v",
-    "rtl/gju_join.v",
+    "rtl/gju_merge_unit.v",
+    "rtl/gju_read_forecast.v",
     "rtl/gju_reducer.v",
     "rtl/gju_result.v",
+    "rtl/gju_segment_buffer.v",
     "rtl/gju.v"
   ],
   "inc": [],

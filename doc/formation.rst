@@ -5,9 +5,9 @@ The front of the sort engine turns the probe stream into ``L`` sorted row stream
 rows per run in each. ``gju_input`` frames the runs, pads short ones, sorts every beat with ``gju_bitonic_sort4`` and
 deals the beats to the lanes. Each ``gju_lane`` builds sorted 32-row segments with three ``gju_serial_merge`` stages,
 writes them to its level-A banks, and in the next period merges its ``S = R / 32`` segments back out of the banks at
-one row per cycle, using a sorted frontier array (``gju_frontier_array``) to choose the reads and a sorted prefetch
-buffer (``gju_prefetch_buffer``) to choose the rows. The level-B writer takes the lane outputs together on the common
-``out_pop``.
+one row per cycle. The merge keeps every row read ahead in a shared store of slots (``gju_segment_buffer``), sorts
+only the segment heads (``gju_head_array``) and chooses the reads by forecasting (``gju_read_forecast``). The level-B
+writer takes the lane outputs together on the common ``out_pop``.
 
 Sizes
 -----
@@ -32,22 +32,26 @@ Sizes
      - ``NA = R / 256``
      - 1
      - 2
-   * - Read window, reads issued before the first of them is seen
+   * - Read window, reads chosen before the key of the first is seen
      - ``W``
      - 4
      - 4
-   * - Rows above the frontier minimum, bound
+   * - Rows above the lowest frontier, bound
      - ``B = W * S - 1``
      - 31
      - 63
-   * - Arrivals before a run's first row may leave
+   * - Start lead, rows landed before a run's first row may leave
      - ``D = B + 2``
      - 33
      - 65
-   * - Prefetch buffer, rows
+   * - Row store, slots
      - ``C = D + W``
      - 37
      - 69
+   * - Head array, entries
+     - ``S``
+     - 8
+     - 16
 
 Input
 -----
@@ -195,137 +199,235 @@ which the rule below guarantees as long as ``out_pop`` comes every cycle.
 Lane merge
 ----------
 
-Read rule. A read is chosen in cycle ``c``, its port flops drive the bank in ``c + 1``, and the wrapper presents the
-row in ``c + 3``, where it updates the frontier array and enters the arrival register. The choice in ``c + 4`` is the
-first to see it, so ``W = 4`` choices are made without it. The first ``S`` reads of a run fetch the segment heads in
-order. After that the lane reads the segment whose last row read back (its frontier) is lowest, and keeps reading it
-until its new frontier arrives, which serves ascending input at one read per cycle.
+Every row read from the level-A bank stays in a slot of the row store until it leaves. The rows of a segment form a
+queue in read order. Its first row is named by the segment's HEAD register, its second by NEXT, and the rest are
+chained through a link per slot. The head array holds the run order, key and segment of every valid HEAD, sorted, and
+its first entry is the row that leaves next. The read side chooses one segment to read in every cycle by forecasting.
 
-Frontier array. ``S`` entries of state, key and segment, sorted by (state, key). The state is unknown until the head
-has arrived, known after, and exhausted once the segment's last row has arrived, so unknown entries come first and
-exhausted ones last. An arrival raises one segment's frontier, so its entry moves towards the end while the entries
-between its old and new place shift down by one, all set by one level of parallel compares. The choice takes the
-first of the first ``W`` entries that is known and has rows left to read. At most ``W - 1`` entries in front of it can
-be waiting for a head or for a last row, so the window always holds a readable segment while the run has rows left.
-The arrival of a run's last row resets the array to unknown for the next run and toggles its run parity.
+A segment's queue runs across runs. Behind the 32 rows of segment ``s`` of run ``r`` come the rows of segment ``s``
+of run ``r + 1``. The run order of a row is its run parity XOR the parity of the run being popped, so rows of the
+next run sort behind the current one and load behind its tail with no bubble. One run order bit is enough, because
+the run after next can be read only once the next run has been read in full, and ``R`` is larger than ``C``.
 
-Prefetch buffer. ``C`` rows sorted by (run order, key), where the run order is 0 for the run being popped and 1 for
-the next one. The arrival register's row is compared with every entry in parallel, and every entry then holds, moves
-up behind a departing row, moves down behind an inserted row, or takes the new row. The buffer's first entry leaves
-for the output queue when all of the following hold:
+.. list-table:: Lane merge state
+   :header-rows: 1
+   :widths: 30 14 56
 
-- it is safe: the frontier array belongs to the next run, or its first entry is exhausted, or it is known and the
-  row's key is not above its key;
-- the run's first row waits for ``D`` arrivals of the run, unless the frontier array has moved on to the next run;
-- the arrival register does not hold a lower row, which can happen only when a segment's last row has just arrived;
-- the output queue has room.
+   * - Register
+     - Bits, ``L = 4``
+     - Contents
+   * - Store slot, ``C``
+     - 66 + 6 + 1
+     - Row with its last-of-segment flag and run parity, link to the next slot of its segment, free bit.
+   * - HEAD, per segment
+     - 1 + 6
+     - Valid, slot of the segment's first row.
+   * - NEXT, per segment
+     - 1 + 6 + 33
+     - Valid, slot of the second row, its parity and key.
+   * - List, per segment
+     - 1 + 6 + 6
+     - Empty, first and last slot of the rows behind NEXT.
+   * - Head array entry, ``S``
+     - 1 + 33 + 3
+     - Valid, parity and key, segment.
+   * - Forecast, per segment
+     - 1 + 32 + 6
+     - Known, last key read back, read pointer. Plus one order bit per pair of segments.
 
-The next run's rows sort behind the current run's tail in the same buffer, so the lane loses no cycle at a run
-boundary, and a run whose rows have all arrived is safe as a whole, so a run drains without any later run.
+Read rule. A read is chosen in cycle ``c``, its port flops drive the bank in ``c + 1`` and the wrapper presents the
+row in ``c + 3``, where it lands. Its key reaches the forecast in ``c + 4``, so ``W = 4`` reads are chosen without
+it. The first ``S`` reads of a run fetch the segment heads in order. After that the lane reads the readable segment
+whose last row read back (its frontier) has the lowest key. A segment is readable once its head has landed and while
+it has rows left to read. The forecast keeps one order bit per pair of segments, and a landing sets the bits of its
+segment from ``S`` parallel compares of its key with the other frontiers, the newer key going behind an equal one.
+The choice is therefore exact in the cycle after every landing and never picks a segment whose rows have all been
+read. A segment stays the lowest until its next frontier lands, so it is read again and again, which serves sorted
+input at one read per cycle. We chose the order bits over a pipelined minimum tree because a tree that sees frontiers
+two cycles late can pick a segment whose last row has just been read and then loses the read cycle, while it needs
+as many compares.
 
-Buffer size. Take the lowest frontier ``F`` (segment ``s``). For another segment ``s'``, let ``y`` be its first row
-above ``F`` that was read. Once ``y`` has arrived, the frontier of ``s'`` is above that of ``s``, and ``s'`` is read
-again only if ``s`` cannot be read. That happens while ``s``'s head is on its way, or once all of ``s`` has been
-read, and in the second case ``s`` is exhausted before those reads arrive. So ``s'`` has at most ``y`` and the
-``W - 1`` reads behind it above ``F``, and the head phase adds at most ``W - 1`` more. With ``B = W * S - 1``
-rows above ``F`` at most, a buffer holding ``B + 1`` rows always holds a row that may leave. The start rule sets the
-lead to ``D = B + 2`` arrivals (one may still be in the arrival register), and at full rate both reads and pops run
-every cycle, so the lead never shrinks and no input order can cause a bubble. ``C = D + W`` leaves room for the reads
-in flight, so reads never stop at full rate. When pops stop, reads stop at ``C`` rows, all of which have arrived, and
-since ``C > B`` one of them may leave as soon as pops resume, so the lane cannot deadlock.
+A read is issued when the bank of the run being read is full and a slot is free, and the lowest free slot is
+allocated to it at issue, so a row never finds the store full when it lands. After the ``R``-th read the read side
+moves to the other parity and starts as soon as that bank is full.
 
-Output and back-pressure. The row leaving the buffer goes to a two-row output queue whose first register drives
-``out_row``, so ``out_pop`` loads only the queue. ``out_pop`` must be high only while ``out_valid`` is high. When the level-B writer stops popping, the queue and then the buffer
-fill, reads stop, the run's read phase stretches, the writer finds its next parity still full and stalls, the serial
-merge stages fill to ``b + 1`` rows, ``in_ready`` falls and the input stalls. Nothing is dropped, and every stage
-resumes when pops resume.
+Landing. Every landing writes its row to its slot through the slot's clock gate, and the segment's state decides
+where the slot is linked in:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Segment state when the row lands
+     - Row becomes
+   * - HEAD empty, or HEAD leaving with NEXT empty
+     - HEAD, and its key enters the head array
+   * - NEXT empty, or NEXT moving up while no rows are listed
+     - NEXT, and NEXT takes its parity and key
+   * - Otherwise
+     - Last listed row
+
+Leaving. The head array's first entry names segment ``s0`` from a register. When the pop rule below holds, the row
+in ``s0``'s HEAD slot goes to the output queue through the ``C``-to-1 store read and its slot is freed. NEXT moves up
+to HEAD, its key enters the head array, and NEXT is refilled from the first listed row (a ``S``-to-1 pointer select
+and a ``C``-to-1 read of 33 bits) or from a row landing for ``s0`` in the same cycle.
+
+Head array. Each entry is compared with both new keys, and the two new keys with each other, all in one level. Every
+entry then takes its own value, the value of the entry one or two places ahead or one place behind, or one of the
+new keys. A new key goes behind the entries of equal rank, and NEXT's key goes ahead of a landing key of equal rank.
+
+The array takes two keys in one cycle: the key from NEXT of the segment that leaves, and the key of a row that lands
+in an empty HEAD. The plan had only the first. The second is common at full rate. A segment whose rows of the
+current run have all left keeps an empty HEAD until its first row of the next run lands, and that row is read only
+once the next bank is full, while the current run is still leaving. Deferring its key to a free cycle would leave
+the next run's heads incomplete at the run boundary and cost a bubble. The cycle model counts 18 cycles with both
+insertions in four ascending runs at four lanes.
+
+Pop rule. The first entry leaves when all of the following hold:
+
+- the run has started: rows of it have left already, or all its rows have been read, or ``D`` of them have landed;
+- every segment of the run has a valid HEAD, has given its last row, or is tied;
+- the output queue has room (its second register is empty).
+
+A segment becomes tied when a row leaves it with no NEXT behind, and stays tied while the rows that leave carry the
+same key. It does not block while the array's first key equals that key too (one equality compare against a
+register of the last key that left), because its last row read back has left with that key, so none of its later
+rows can be lower. With the start lead below, an empty segment always has the last key that left as its frontier,
+so a tie never ends while its segment is empty and the rule never blocks a started run in the cycle model. We keep
+the key compare and the end of a tie all the same, so that the order of the output does not rest on the lead
+argument. Without this rule a segment that has just given its last row read back blocks the merge on tied
+keys, and the cycle model needed a lead of 37 rows at four lanes and 82 at two for the duplicates pattern. The
+first entry is the lowest of all valid HEADs, so with every segment covered no row leaves while a lower row of its
+run could still be missing.
+
+Sizes. Take the lowest frontier ``F`` among the segments that still have rows to land, of segment ``s``. For another
+segment ``s'``, let ``y`` be its first row above ``F`` that was read. Once ``y`` has landed, ``s'`` is read again
+only if ``s`` cannot be read, which is while the head of ``s`` is on its way or once all of ``s`` has been read, and
+in the second case ``s`` is exhausted before those reads land. So ``s'`` has at most ``y`` and the ``W - 1`` reads
+behind it above ``F``, and the head phase adds at most ``W - 1`` more, which gives ``B = W * S - 1`` rows above
+``F``.
+
+When more than ``B`` rows are held and all heads of the run have landed, at least one held row is not above ``F``,
+so the first key ``k`` is not above ``F``. A segment with an empty HEAD that has not given its last row has given all
+rows that landed, so its frontier is at most the last key that left, which is at most ``k``, and at least ``F``. All
+four are equal and the segment is tied, so a row may leave. The start rule sets the lead to ``D = B + 2``, one row of
+margin over what the argument needs. At full rate both reads and pops run every cycle, so the lead never shrinks and
+no input order can cause a bubble.
+
+Every held row and every read in flight holds a slot, and a slot freed by a leaving row can be allocated only in the
+next cycle, so ``C = D + (W - 1) + 1 = D + W``. At full rate the store peaks at ``C - 1`` allocated slots whatever
+the pattern, and one slot fewer stretches the read phase. When pops stop, reads stop at ``C`` slots, all of whose
+rows land within ``W - 1`` cycles. Since ``C > B``, a row may leave as soon as pops resume, and the lane cannot
+deadlock.
+
+The plan kept full 64-bit rows in HEAD and NEXT and expected about 24 store slots beside them. We built that first.
+In sorted and reversed-block input, however, the whole lead sits in one segment at the end of a run, while the other
+segments have given all their rows and the next run is not readable yet. That store needed ``D + 2`` slots (35 and
+67), and the quick mapping of the buffer came to 9,403 cells at four lanes. Keeping every row in its slot needs ``D +
+W`` slots for any pattern but no row registers in HEAD and NEXT, and came to 8,185 cells.
+
+Output and back-pressure. The row leaving the store goes to a two-row output queue whose first register drives
+``out_row``, so ``out_pop`` loads only the queue. ``out_pop`` must be high only while ``out_valid`` is high. When the
+level-B writer stops popping, the queue and then the store fill, reads stop, the run's read phase stretches, the
+writer finds its next parity still full and stalls, the serial merge stages fill to ``b + 1`` rows, ``in_ready``
+falls and the input stalls. Nothing is dropped, and every stage resumes when pops resume.
+
+Timing. The loop that must close in one cycle runs from the head array's first entry through the ``S``-to-1 NEXT
+key select (3 levels at four lanes, 4 at two), one 33-bit compare (about 7) and the entry select (about 4) back into
+the array. The refill runs from the same register through the ``S``-to-1 list pointer select, a slot decode and the
+``C``-to-1 read (about 10) into NEXT. The pop decision takes one 32-bit equality compare (about 5), an AND over the
+segments and the queue state, and then fans out to the clock-gate enables of the store and the array update. These
+are estimates of gate levels against the budget of about 20. We have not timed them, because a netlist mapped
+without buffering gives no useful delays.
 
 Cycle model
 -----------
 
 ``model/lane_schedule.py`` models the input, the three merge stages, the level-A banks with their two-cycle read
-path, the read rule, the frontier array, the prefetch buffer and the output queue cycle by cycle, for all lanes with a
-common pop. It checks that every lane's output is its input in key order, that no bank sees a read and a write in one
-cycle, that each run is written and read in exactly ``R`` consecutive cycles with the read phase right after the write
-phase, and that at full rate the output has no bubble and the period is ``R``. It also finds, per pattern, the
-smallest start threshold at which the pattern still runs without a bubble. Each steady case runs four runs back to
-back, the mixed case seven different runs.
+path, the read rule, the row store with its lists, the head array and the output queue cycle by cycle, for all lanes
+with a common pop. It checks that every lane's output is its input in key order, that no bank sees a read and a
+write in one cycle, that each run is written and read in exactly ``R`` consecutive cycles with the read phase right
+after the write phase, and that at full rate the output has no bubble and the period is ``R``. It also checks that
+the tie rule agrees with the direct test of the last key read back against the first key, and that the head array
+holds exactly the valid HEADs. For every full-rate pattern it searches the smallest start lead (with the store sized
+``C = D + W`` from it) and the smallest store at the built lead that still run without a bubble. Each steady case
+runs four runs back to back, the mixed case seven different runs. ``--start`` and ``--slots`` run every case with
+another size, and the model then fails (with 36 slots at four lanes, every full-rate case stretches its read phase).
 
 .. list-table:: Cycle model results, full rate
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
    * - Pattern
-     - Period, ``L = 4``
-     - Needed start, ``L = 4``
-     - Buffer, ``L = 4``
-     - Period, ``L = 2``
-     - Needed start, ``L = 2``
-     - Buffer, ``L = 2``
+     - Needed lead, ``L = 4``
+     - Needed slots, ``L = 4``
+     - Double insertions, ``L = 4``
+     - Needed lead, ``L = 2``
+     - Needed slots, ``L = 2``
+     - Double insertions, ``L = 2``
    * - ascending
-     - 256
-     - 9
-     - 32
-     - 512
-     - 17
-     - 64
-   * - descending
-     - 256
-     - 12
-     - 32
-     - 512
-     - 20
-     - 64
-   * - single key
-     - 256
      - 8
-     - 32
-     - 512
+     - 37
+     - 18
      - 16
-     - 64
+     - 69
+     - 39
+   * - descending
+     - 11
+     - 37
+     - 21
+     - 19
+     - 69
+     - 42
+   * - single key
+     - 8
+     - 37
+     - 0
+     - 16
+     - 69
+     - 0
    * - random
-     - 256
      - 28
-     - 32
-     - 512
+     - 37
+     - 0
      - 53
-     - 64
+     - 69
+     - 2
    * - four keys
-     - 256
      - 25
-     - 32
-     - 512
-     - 51
-     - 64
+     - 37
+     - 10
+     - 50
+     - 69
+     - 15
    * - interleaved segments
-     - 256
      - 29
-     - 32
-     - 512
+     - 37
+     - 0
      - 61
-     - 64
+     - 69
+     - 0
    * - segments in reverse ranges
-     - 256
      - 12
-     - 32
-     - 512
-     - 20
-     - 64
+     - 37
+     - 19
+     - 19
+     - 69
+     - 42
    * - mixed
-     - 256
      - 29
-     - 32
-     - 512
+     - 37
+     - 15
      - 61
-     - 64
+     - 69
+     - 31
 
-At full rate the buffer holds ``D - 1`` rows at every pop whatever the pattern, and the reads in flight bring the
-reserved count to ``D + 3``. The needed start column shows how close each pattern comes to ``D`` (33 and 65). The
-interleaved pattern, in which every segment holds every ``S``-th key, is the worst case, four rows under the bound.
-Below its threshold the lane first loses cycles, and with a buffer below ``B`` it deadlocks, which the search also
-shows. A pause of 700 cycles between runs (each run leaves before the next arrives), a short run padded inside the
-block, pops at 60% and a pop stop of 1,000 cycles all pass with the output in order. Under the stops the buffer
-reaches ``C``.
+Every full-rate case runs with a period of ``R``. The interleaved pattern, in which every segment holds every
+``S``-th key, is the worst for the lead, four rows under the built lead at both lane counts. The store need does not
+depend on the pattern, because every held row has a slot. A pause of 700 cycles between runs (each run leaves before
+the next arrives), a short run padded inside the block, pops at 60% and pop stops of 1,000 cycles (ascending, single
+key, four keys, interleaved, reverse ranges) all pass with the output in order. Under the pop stops the store reaches
+``C``.
 
 Verification
 ------------
@@ -348,10 +450,12 @@ The unit benches in ``tb/unit`` run from ``tb/unit/run.sh`` at four lanes and ar
        receives exactly its beats in order, padding and discards as specified, the statistics pulses add up, all lanes
        start every run in the same cycle, and a run takes the port for ``R`` cycles.
    * - ``gju_lane``
-     - Ascending, descending, single-key, random, four-key, interleaved and mixed runs back to back, a pause between
-       runs, pops at 60% and a pop stop: every run leaves as its input in key order, and at full rate with no bubble,
-       a period of ``R`` and write and read phases of exactly ``R`` consecutive cycles, the read phase right after the
-       write phase. With the pause, each run must leave before the next is sent.
+     - Ascending, descending, single-key, random, four-key, interleaved, reverse-range and mixed runs back to back, a
+       pause between runs, pops at 60%, two pop stops (one over tied keys and reverse ranges) and input gaps: every run
+       leaves as its input in key order, and at full rate with no bubble, a period of ``R`` and write and read phases
+       of exactly ``R`` consecutive cycles, the read phase right after the write phase. With the pause, each run must
+       leave before the next is sent. The assertions in the lane (bank conflict, head array overflow and order, slot
+       use, run end) must stay silent.
 
 At four lanes the lane bench measures the first segment write 32 cycles after the first row, the first read 288 cycles
 and the first output row 324 cycles after it, which the cycle model matches. With two lanes the figures are 32, 544
@@ -360,8 +464,9 @@ and 612.
 Area
 ----
 
-A trial mapping of our own to the ASAP7 LVT library at the slow corner (Yosys and ABC, not the project flow, so an
-estimate) gives the following per lane.
+A trial mapping of our own to the ASAP7 RVT library at the slow corner (Yosys ``synth``, ``dfflibmap`` and ABC, not
+the project flow, so an estimate) gives the following per lane. The mapping uses ``DFFHQx4`` for every flip-flop, so
+the areas are higher than the project flow will give, for the old and the new lane alike.
 
 .. list-table::
    :header-rows: 1
@@ -371,36 +476,62 @@ estimate) gives the following per lane.
      - Cells
      - Flip-flops
      - Area, um2
-   * - ``gju_prefetch_buffer``, 37 rows
-     - 14,149
-     - 2,442
-     - 2,100
-   * - ``gju_serial_merge``, 4 + 8 + 16
-     - 9,918
-     - 2,417
-     - 1,597
-   * - ``gju_frontier_array``, 8 segments
-     - 1,904
+   * - ``gju_segment_buffer``, 37 slots
+     - 8,185
+     - 3,181
+     - 1,619
+   * - ``gju_head_array``, 8 entries
+     - 2,908
      - 296
-     - 274
+     - 324
+   * - ``gju_read_forecast``, 8 segments
+     - 1,683
+     - 292
+     - 207
+   * - ``gju_serial_merge``, 4 + 8 + 16
+     - 10,246
+     - 2,417
+     - 1,462
    * - ``gju_lane`` at four lanes
-     - 27,760
+     - 24,368
+     - 6,571
+     - 3,787
+   * - ``gju_lane`` at four lanes, sorted prefetch buffer
+     - 27,835
      - 5,552
-     - 4,148
+     - 3,657
+   * - ``gju_segment_buffer``, 69 slots
+     - 16,309
+     - 6,130
+     - 3,102
+   * - ``gju_head_array``, 16 entries
+     - 5,852
+     - 608
+     - 658
+   * - ``gju_read_forecast``, 16 segments
+     - 3,664
+     - 648
+     - 456
    * - ``gju_lane`` at two lanes
-     - 43,519
+     - 37,010
+     - 10,283
+     - 5,901
+   * - ``gju_lane`` at two lanes, sorted prefetch buffer
+     - 42,818
      - 8,053
-     - 6,329
+     - 5,479
    * - ``gju_input`` at four lanes
-     - 6,399
+     - 7,272
      - 2,729
-     - 1,348
+     - 1,303
    * - ``gju_input`` at two lanes
-     - 5,098
+     - 5,843
      - 1,885
-     - 986
+     - 953
 
-The prefetch buffer dominates. Its size follows ``C = 4 * S + 5`` per lane, so all lanes together hold about 140
-sorted rows whatever ``L`` is. We keep every row in the sorted array, rather than a sorted array of ``S`` heads beside
-an unsorted buffer, because the unsorted buffer puts a pointer lookup and a 32-way row select into the loop in front
-of the head compare, which does not fit one cycle. That choice costs roughly 300 cells per buffered row.
+The store costs about 135 logic cells per slot against about 323 per row of the sorted buffer, and the merge as a
+whole (the lane less formation) comes to 14,100 cells at four lanes against 17,600 before, and 26,800 against 32,600
+at two lanes. It holds about 1,000 more flip-flops, though (2,200 at two lanes), so the lane's area grows by 4% at
+four lanes and 8% at two. Two things set that size. The lead ``D`` must be held in flip-flops however the buffer is
+built, because every read phase runs at one read per cycle whatever the keys. And the one-level compares need keys in
+registers beside the rows, in the head array, in NEXT and in the forecast, which the sorted buffer kept only once.

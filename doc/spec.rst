@@ -111,7 +111,8 @@ address at the end of cycle ``t``, and the wrapper registers the macro output at
      - Pipelined four-row bitonic sorter, six compare-and-swap cells.
    * - ``gju_lane``
      - One lane: the three formation merge stages, the level-A writes and the ping-pong control of the lane's
-       ``2 * NA`` level-A banks, and the ``S``-way merge with its sorted head array and shared prefetch buffer. Takes
+       ``2 * NA`` level-A banks, and the ``S``-way merge with its head array (``gju_head_array``), read forecast
+       (``gju_read_forecast``) and shared row store (``gju_segment_buffer``). Takes
        the lane's row stream, returns the sorted rows (``out_valid``, ``out_row``) which leave only on the common
        ``out_pop``. Bank ports ``bank_ce``, ``bank_we``, ``bank_addr``, ``bank_wdata``, ``bank_rdata`` per bank, bank
        ``k = parity * NA + half``.
@@ -183,8 +184,11 @@ Prefetch buffers.
 Prefetch buffers
 ----------------
 
-To be filled from the cycle model: the lane merge's shared row buffer and the level-B shared beat buffer, their read
-rules and the worst occupancy found for each pattern.
+The lane merge keeps every row that it has read ahead in one store of ``C = D + W`` slots shared by its ``S``
+segments, where ``W = 4`` reads are in flight before the first of them returns and ``D = W * S + 1`` rows must have
+arrived before a run's first row may leave. That is 37 slots at four lanes and 69 at two. The cycle model found the
+interleaved pattern to need the most lead (29 and 61 rows). The derivation and the figures of every pattern are in
+``formation.rst``. The level-B beat buffer is sized in ``merge_levels.rst``.
 
 Latency
 -------

@@ -8,7 +8,6 @@ RESERVED = 0xFFFFFFFF
 BANK_WORDS = 256
 SEGMENT_ROWS = 32
 READ_WINDOW = 4          # reads issued before the first of them updates the frontier
-UNKNOWN, KNOWN, EXHAUSTED = 0, 1, 2
 
 
 def key_of(row):
@@ -21,10 +20,11 @@ class Geometry:
         self.rows_per_lane = 1024 // lanes
         self.segments = self.rows_per_lane // SEGMENT_ROWS
         self.banks_per_parity = self.rows_per_lane // BANK_WORDS
-        # rows above the frontier minimum, at most READ_WINDOW per other segment plus the head tail
-        self.above_bound = READ_WINDOW * self.segments - 1
-        self.start_rows = self.above_bound + 2
-        self.buffer_rows = self.start_rows + READ_WINDOW
+        # a lead of two rows more than the W * S - 1 rows that can lie above the lowest frontier
+        self.start_rows = READ_WINDOW * self.segments + 1
+        # the lead, the reads in flight, and one slot that is freed a cycle before it can be
+        # allocated again
+        self.slots = self.start_rows + (READ_WINDOW - 1) + 1
 
 
 # INPUT: framing, padding, four-row sorter, serializers, alignment delay
@@ -221,6 +221,7 @@ class SerialMerge:
 class Lane:
     def __init__(self, geometry):
         self.geometry = geometry
+        segments = geometry.segments
         self.stages = [SerialMerge(4), SerialMerge(8), SerialMerge(16)]
         banks = 2 * geometry.banks_per_parity
         self.memory = [[None] * BANK_WORDS for _ in range(banks)]
@@ -237,14 +238,25 @@ class Lane:
         self.read_parity = 0
         self.read_count = 0
         self.head_count = 0
-        self.pointer = [0] * geometry.segments
-        self.tags = deque([None, None, None])   # read tags, oldest last
-        self.frontier = [[UNKNOWN, 0, s] for s in range(geometry.segments)]
-        self.frontier_parity = 0
+        self.pointer = [0] * segments
+        self.known = [False] * segments
+        self.forecast = [(0, 0)] * segments     # (key of the last row read back, cycle of its landing)
         self.arrived = 0
-        self.arrival = None                     # (parity, row)
-        self.buffer = []                        # sorted (parity, row)
-        self.reserved = 0
+        self.tags = deque([None, None, None])   # read tags, oldest last
+
+        # row store: every row read stays in the slot allocated for it until it leaves
+        self.store = [None] * geometry.slots    # (parity, row, last of segment)
+        self.free = [True] * geometry.slots
+        self.head = [None] * segments           # slot of the segment's first row
+        self.next = [None] * segments           # slot of its second row
+        self.lists = [deque() for _ in range(segments)]
+
+        # head array of (parity, key, segment), sorted by (run order, key)
+        self.array = []
+        self.done = [False] * segments
+        self.left = [False] * segments          # a row of the segment has left in this run, for the check
+        self.tied = [False] * segments          # segment's last key read back equals the last key popped
+        self.last_key = None
         self.pop_parity = 0
         self.pop_count = 0
         self.queue = deque()
@@ -254,9 +266,9 @@ class Lane:
         self.write_cycles = {}
         self.runs_read = 0
         self.runs_written = 0
-        self.peak_buffer = 0
-        self.peak_reserved = 0
+        self.peak_slots = 0
         self.conflicts = 0
+        self.double_inserts = 0
 
     # registered outputs
     def out_valid(self):
@@ -265,36 +277,39 @@ class Lane:
     def out_row(self):
         return self.queue[0]
 
-    def order(self, parity):
-        return parity ^ self.pop_parity
+    def rank(self, parity, key):
+        return (parity ^ self.pop_parity, key)
 
     def safe(self):
-        parity, row = self.buffer[0]
-        state, key, _ = self.frontier[0]
-        if self.order(self.frontier_parity) == 1:
-            return True
-        if state == UNKNOWN:
-            return False
-        if state == EXHAUSTED:
-            return True
-        return key_of(row) <= key
+        # An empty segment does not block once its last row read back has left with the key
+        # that is also the lowest head now, because its later rows cannot be lower.
+        key = self.array[0][1]
+        same = key == self.last_key
+        for s in range(self.geometry.segments):
+            if self.head[s] is None and not self.done[s]:
+                relaxed = self.tied[s] and same
+                if relaxed != (self.left[s] and self.forecast[s][0] >= key):
+                    raise AssertionError("tie rule differs from the key rule")
+                if not relaxed:
+                    return False
+        return True
 
-    def arrival_before_head(self):
-        parity, row = self.arrival
-        head_parity, head_row = self.buffer[0]
-        return (self.order(parity), key_of(row)) < (self.order(head_parity), key_of(head_row))
+    def started(self):
+        return (self.pop_count != 0 or self.read_parity != self.pop_parity
+                or self.arrived >= self.geometry.start_rows)
 
     def read_choice(self):
         g = self.geometry
-        if not self.bank_full[self.read_parity] or self.reserved >= g.buffer_rows:
+        if not self.bank_full[self.read_parity] or not any(self.free):
             return None
         if self.head_count < g.segments:
             return self.head_count
-        for position in range(READ_WINDOW):
-            state, key, segment = self.frontier[position]
-            if state == KNOWN and self.pointer[segment] < SEGMENT_ROWS:
-                return segment
-        return None
+        best = None
+        for segment in range(g.segments):
+            if self.known[segment] and self.pointer[segment] < SEGMENT_ROWS:
+                if best is None or self.forecast[segment] < self.forecast[best]:
+                    best = segment
+        return best
 
     def in_ready(self):
         return self.stages[0].in_ready(self.fire[0])
@@ -307,11 +322,19 @@ class Lane:
         for stage in (2, 1, 0):
             self.fire[stage] = self.stages[stage].out_valid() and ready
             ready = self.stages[stage].in_ready(self.fire[stage])
-        self.pop_decision = (len(self.buffer) > 0 and self.safe() and len(self.queue) < 2
-                             and (self.arrival is None or not self.arrival_before_head())
-                             and (self.pop_count != 0 or self.order(self.frontier_parity) == 1
-                                  or self.arrived >= self.geometry.start_rows))
+        self.pop_decision = len(self.array) > 0 and len(self.queue) < 2 and self.started() and self.safe()
         self.choice = self.read_choice()
+        self.slot = self.free.index(True) if self.choice is not None else None
+
+    def insert(self, entries, entry):
+        # after every entry of equal rank
+        rank = self.rank(entry[0], entry[1])
+        position = len(entries)
+        for index, other in enumerate(entries):
+            if rank < self.rank(other[0], other[1]):
+                position = index
+                break
+        entries.insert(position, entry)
 
     def step(self, cycle, in_valid, in_row, out_pop):
         g = self.geometry
@@ -350,31 +373,120 @@ class Lane:
                 self.write_parity ^= 1
                 self.runs_written += 1
 
+        # OUTPUT QUEUE
+        if out_pop:
+            self.queue.popleft()
+        popped = None
+        if self.pop_decision:
+            popped = self.array[0][2]
+            parity, row, popped_last = self.store[self.head[popped]]
+            if parity != self.pop_parity:
+                raise AssertionError("row of the next run leaves first")
+            self.queue.append(row)
+
+        # LANDING AND SEGMENT MOVES, all decided on the registers of this cycle
+        landing = self.tags.pop()
+        listed = [len(chain) for chain in self.lists]
+        registered_next = list(self.next)
+        head = list(self.head)
+        following = list(self.next)
+        insert_next = None
+        insert_landing = None
+        if popped is not None:
+            self.free[self.head[popped]] = True
+            head[popped] = self.next[popped]
+            if self.next[popped] is not None:
+                insert_next = self.store[self.next[popped]]
+                following[popped] = self.lists[popped].popleft() if self.lists[popped] else None
+        if landing is not None:
+            segment, last_row, parity, slot = landing
+            bank, data = landing_data
+            value = (parity, data, last_row)
+            self.store[slot] = value
+            if popped == segment:
+                if self.next[segment] is None:
+                    head[segment] = slot
+                    insert_landing = value
+                elif listed[segment]:
+                    self.lists[segment].append(slot)
+                else:
+                    following[segment] = slot
+            elif self.head[segment] is None:
+                head[segment] = slot
+                insert_landing = value
+            elif self.next[segment] is None:
+                following[segment] = slot
+            else:
+                self.lists[segment].append(slot)
+
+            # The last key read back is kept for every landing. Only rows of the run being read
+            # make a segment known and count towards the start.
+            self.forecast[segment] = (key_of(data), cycle)
+            if parity == self.read_parity:
+                self.known[segment] = True
+                self.arrived += 1
+        self.head = head
+        self.next = following
+
+        # HEAD ARRAY: remove the minimum, insert the new HEAD keys
+        entries = self.array[1:] if popped is not None else list(self.array)
+        if insert_next is not None:
+            self.insert(entries, (insert_next[0], key_of(insert_next[1]), popped))
+        if insert_landing is not None:
+            self.insert(entries, (insert_landing[0], key_of(insert_landing[1]), landing[0]))
+        if insert_next is not None and insert_landing is not None:
+            self.double_inserts += 1
+        self.array = entries
+        if sorted(e[2] for e in self.array) != [s for s in range(g.segments) if self.head[s] is not None]:
+            raise AssertionError("head array out of step with the HEAD registers")
+
+        # POP COUNT AND TIE FLAGS
+        if popped is not None:
+            key = key_of(row)
+            same = key == self.last_key
+            self.tied = [t and same for t in self.tied]
+            self.left[popped] = True
+            if registered_next[popped] is None:
+                self.tied[popped] = True
+            self.last_key = key
+            if popped_last:
+                self.done[popped] = True
+            self.pop_count += 1
+            if self.pop_count == g.rows_per_lane:
+                if not all(self.done):
+                    raise AssertionError("run ends with a segment not done")
+                self.pop_count = 0
+                self.pop_parity ^= 1
+                self.done = [False] * g.segments
+                self.left = [False] * g.segments
+                self.tied = [False] * g.segments
+
         # READ ISSUE
         read_request = None
+        tag = None
         if self.choice is not None:
             segment = self.choice
             index = SEGMENT_ROWS * segment + self.pointer[segment]
             bank = self.read_parity * g.banks_per_parity + index // BANK_WORDS
             read_request = (bank, index % BANK_WORDS)
             last_row = self.pointer[segment] == SEGMENT_ROWS - 1
-            last_run = self.read_count == g.rows_per_lane - 1
-            tag = (segment, last_row, last_run, self.read_parity)
+            tag = (segment, last_row, self.read_parity, self.slot)
+            self.free[self.slot] = False
             self.read_cycles.setdefault(self.runs_read, []).append(cycle)
             self.pointer[segment] += 1
             if self.head_count < g.segments:
                 self.head_count += 1
-            self.reserved += 1
             self.read_count += 1
-            if last_run:
+            if self.read_count == g.rows_per_lane:
                 self.bank_full[self.read_parity] = False
                 self.read_parity ^= 1
                 self.read_count = 0
                 self.head_count = 0
                 self.pointer = [0] * g.segments
+                self.known = [False] * g.segments
+                self.arrived = 0
                 self.runs_read += 1
-        else:
-            tag = None
+        self.tags.appendleft(tag)
 
         if write_request and read_request and write_request[0] == read_request[0]:
             self.conflicts += 1
@@ -385,57 +497,7 @@ class Lane:
             bank, address = read_request
             self.bank_port[bank] = (False, address, None)
 
-        # OUTPUT QUEUE
-        if out_pop:
-            self.queue.popleft()
-        if self.pop_decision:
-            parity, row = self.buffer.pop(0)
-            self.queue.append(row)
-            self.reserved -= 1
-            self.pop_count += 1
-            if self.pop_count == g.rows_per_lane:
-                self.pop_count = 0
-                self.pop_parity ^= 1
-
-        # SORTED BUFFER INSERT
-        if self.arrival is not None:
-            parity, row = self.arrival
-            rank = (self.order(parity), key_of(row))
-            position = len(self.buffer)
-            for index, (p, r) in enumerate(self.buffer):
-                if rank < (self.order(p), key_of(r)):
-                    position = index
-                    break
-            self.buffer.insert(position, self.arrival)
-            if len(self.buffer) > g.buffer_rows:
-                raise AssertionError("prefetch buffer overflow")
-            self.arrival = None
-
-        # READ DATA: frontier update and arrival register
-        landing = self.tags.pop()
-        if landing is not None:
-            segment, last_row, last_run, parity = landing
-            bank, data = landing_data
-            self.arrival = (parity, data)
-            if last_run:
-                self.frontier = [[UNKNOWN, 0, s] for s in range(g.segments)]
-                self.frontier_parity ^= 1
-                self.arrived = 0
-            else:
-                self.arrived += 1
-                entry = next(e for e in self.frontier if e[2] == segment)
-                self.frontier.remove(entry)
-                value = [EXHAUSTED if last_row else KNOWN, key_of(data), segment]
-                position = len(self.frontier)
-                for index, other in enumerate(self.frontier):
-                    if (value[0], value[1]) < (other[0], other[1]):
-                        position = index
-                        break
-                self.frontier.insert(position, value)
-        self.tags.appendleft(tag)
-
-        self.peak_buffer = max(self.peak_buffer, len(self.buffer))
-        self.peak_reserved = max(self.peak_reserved, self.reserved)
+        self.peak_slots = max(self.peak_slots, self.free.count(False))
 
 
 # STIMULUS
@@ -598,16 +660,21 @@ def cases():
     listed.append(("random", "short run", ["random"] * 3, 0, None, (1, 100)))
     for pattern in ("ascending", "single", "random", "interleaved"):
         listed.append((pattern, "pop 60%", [pattern] * 4, 0, "random", None))
-    listed.append(("interleaved", "pop stops", ["interleaved"] * 4, 0, "stop", None))
+    for pattern in ("ascending", "single", "duplicates", "interleaved", "blocks"):
+        listed.append((pattern, "pop stops", [pattern] * 4, 0, "stop", None))
     return listed
 
 
-def needed_start(lanes, runs, seed):
-    # smallest start threshold, with its buffer, that still runs without a bubble
-    def passes(start):
+def smallest(lanes, runs, seed, field):
+    # smallest start threshold (store sized by it) or store size (at the built threshold)
+    # that still runs the pattern without a bubble
+    def passes(value):
         geometry = Geometry(lanes)
-        geometry.start_rows = start
-        geometry.buffer_rows = start + READ_WINDOW
+        if field == "start":
+            geometry.start_rows = value
+            geometry.slots = value + READ_WINDOW
+        else:
+            geometry.slots = value
         try:
             result = simulate(geometry, runs, seed=seed, max_cycles=3000 * lanes)
             errors, _ = check(geometry, result, True)
@@ -615,7 +682,8 @@ def needed_start(lanes, runs, seed):
             errors = [str(error)]
         return not errors
 
-    low, high = 1, Geometry(lanes).start_rows
+    geometry = Geometry(lanes)
+    low, high = 1, geometry.start_rows if field == "start" else geometry.slots
     if not passes(high):
         return "> %d" % high
     while low < high:
@@ -636,17 +704,26 @@ def level_b_pattern(kind, seed):
     return lambda cycle: generator.random() < 0.6
 
 
-def report(seed):
+def report(seed, start, slots, search):
     failures = 0
     for lanes in (4, 2):
         geometry = Geometry(lanes)
-        print("LANES=%d  R=%d  S=%d  frontier bound %d rows  start after %d rows  buffer %d rows"
-              % (lanes, geometry.rows_per_lane, geometry.segments, geometry.above_bound,
-                 geometry.start_rows, geometry.buffer_rows))
-        print("  %-12s %-10s %7s %8s %8s %8s %12s  %s" % ("pattern", "case", "period", "buffer", "needed",
-                                                          "reserved", "merge slots", "result"))
+        if start is not None:
+            geometry.start_rows = start
+        if slots is not None:
+            geometry.slots = slots
+        print("LANES=%d  R=%d  S=%d  start after %d rows  store %d slots"
+              % (lanes, geometry.rows_per_lane, geometry.segments, geometry.start_rows, geometry.slots))
+        print("  %-12s %-10s %7s %6s %6s %6s %7s %12s  %s"
+              % ("pattern", "case", "period", "start", "slots", "used", "double", "merge slots", "result"))
         for pattern, case, runs, pause, level_b, short in cases():
-            result = simulate(geometry, runs, pause, level_b_pattern(level_b, seed), seed, short)
+            try:
+                result = simulate(geometry, runs, pause, level_b_pattern(level_b, seed), seed, short)
+            except AssertionError as error:
+                print("  %-12s %-10s FAIL" % (pattern, case))
+                print("      " + str(error))
+                failures += 1
+                continue
             full_rate = case == "steady"
             errors, periods = check(geometry, result, full_rate)
             if case == "pause":
@@ -656,15 +733,17 @@ def report(seed):
                     first_write = min(lane.write_cycles[run + 1][0] for lane in result.lanes)
                     if last_pop >= first_write:
                         errors.append("run %d left only behind run %d" % (run, run + 1))
-            buffer_peak = max(lane.peak_buffer for lane in result.lanes)
-            reserved_peak = max(lane.peak_reserved for lane in result.lanes)
-            slots = "/".join(str(max(lane.stages[s].peak_slots for lane in result.lanes)) for s in range(3))
-            needed = "-"
-            if full_rate:
-                needed = needed_start(lanes, runs, seed)
+            used = max(lane.peak_slots for lane in result.lanes)
+            double = max(lane.double_inserts for lane in result.lanes)
+            merge = "/".join(str(max(lane.stages[s].peak_slots for lane in result.lanes)) for s in range(3))
+            need_start = need_slots = "-"
+            if full_rate and search:
+                need_start = smallest(lanes, runs, seed, "start")
+                need_slots = smallest(lanes, runs, seed, "slots")
             period = str(max(periods)) if periods else "-"
-            print("  %-12s %-10s %7s %8d %8s %8d %12s  %s" % (pattern, case, period, buffer_peak, needed,
-                                                             reserved_peak, slots, "ok" if not errors else "FAIL"))
+            print("  %-12s %-10s %7s %6s %6s %6d %7d %12s  %s"
+                  % (pattern, case, period, need_start, need_slots, used, double, merge,
+                     "ok" if not errors else "FAIL"))
             for error in errors[:6]:
                 print("      " + error)
             failures += bool(errors)
@@ -679,8 +758,11 @@ def report(seed):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--start", type=int, help="start threshold in rows, instead of the built one")
+    parser.add_argument("--slots", type=int, help="row store slots, instead of the built number")
+    parser.add_argument("--no-search", action="store_true", help="skip the threshold and store searches")
     args = parser.parse_args()
-    sys.exit(report(args.seed))
+    sys.exit(report(args.seed, args.start, args.slots, not args.no_search))
 
 
 if __name__ == "__main__":

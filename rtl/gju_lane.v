@@ -34,20 +34,18 @@ module gju_lane #(
   localparam SEGMENTS = ROWS / 32;
   localparam HALVES = ROWS / 256;
   localparam BANKS = 2 * HALVES;
-  localparam WINDOW = 4;
+  localparam WINDOW = 4;                              // reads chosen before the first of them lands
   localparam START_ROWS = WINDOW * SEGMENTS + 1;
-  localparam BUFFER_ROWS = START_ROWS + WINDOW;
+  localparam SLOTS = START_ROWS + WINDOW;
   localparam ROW_BITS = width_of(ROWS);
   localparam SEGMENT_BITS = width_of(SEGMENTS);
   localparam BANK_BITS = width_of(BANKS);
-  localparam BUFFER_BITS = width_of(BUFFER_ROWS + 1);
+  localparam SLOT_BITS = width_of(SLOTS);
+  localparam ARRIVED_BITS = width_of(START_ROWS + 1);
   localparam [ROW_BITS-1:0] LAST_ROW = ROWS - 1;
   localparam [BANK_BITS-1:0] ODD_BANKS = HALVES;
   localparam [SEGMENT_BITS:0] HEAD_READS = SEGMENTS;
-  localparam [BUFFER_BITS-1:0] BUFFER_LIMIT = BUFFER_ROWS;
-  localparam [ROW_BITS-1:0] START_LIMIT = START_ROWS;
-  localparam [1:0] KNOWN = 2'd1;
-  localparam [1:0] EXHAUSTED = 2'd2;
+  localparam [ARRIVED_BITS-1:0] START_LIMIT = START_ROWS;
 
   // FORMATION
   wire        pairs_valid;
@@ -126,47 +124,37 @@ module gju_lane #(
 
   // READ CHOICE
   // The first SEGMENTS reads of a run fetch the heads in order. After that the lane reads the
-  // segment with the lowest frontier again and again until that segment's new frontier
-  // arrives, WINDOW reads later.
+  // readable segment whose last row read back is lowest, and keeps reading it until that
+  // segment's next row lands, WINDOW reads later.
   reg                  read_parity;
   reg [ROW_BITS-1:0]   read_count;
   reg [SEGMENT_BITS:0] head_count;
-  reg [BUFFER_BITS-1:0] reserved;
 
-  wire [2*WINDOW-1:0]            window_state;
-  wire [SEGMENT_BITS*WINDOW-1:0] window_segment;
-  wire [1:0]                     first_state;
-  wire [31:0]                    first_key;
-  wire [SEGMENTS-1:0]            issued_out;
-  wire [6*SEGMENTS-1:0]          pointers;
+  wire [SEGMENTS-1:0]     has_rows;
+  wire [6*SEGMENTS-1:0]   pointers;
+  wire                    forecast_valid;
+  wire [SEGMENT_BITS-1:0] forecast_segment;
+  wire                    slot_free;
+  wire [SLOT_BITS-1:0]    free_slot;
 
-  reg                    choice_valid;
-  reg [SEGMENT_BITS-1:0] choice_segment;
-  integer position;
+  wire                    head_phase = head_count < HEAD_READS;
+  wire                    choice_valid = head_phase | forecast_valid;
+  wire [SEGMENT_BITS-1:0] choice_segment = head_phase ? head_count[SEGMENT_BITS-1:0] : forecast_segment;
 
-  always @* begin
-    choice_valid = 1'b0;
-    choice_segment = {SEGMENT_BITS{1'b0}};
-    if (head_count < HEAD_READS) begin
-      choice_valid = 1'b1;
-      choice_segment = head_count[SEGMENT_BITS-1:0];
-    end else begin
-      for (position = WINDOW - 1; position >= 0; position = position - 1) begin
-        if ((window_state[2*position +: 2] == KNOWN)
-            & ~issued_out[window_segment[SEGMENT_BITS*position +: SEGMENT_BITS]]) begin
-          choice_valid = 1'b1;
-          choice_segment = window_segment[SEGMENT_BITS*position +: SEGMENT_BITS];
-        end
-      end
-    end
-  end
-
-  wire                 issue = bank_full[read_parity] & (reserved < BUFFER_LIMIT) & choice_valid;
+  wire                 issue = bank_full[read_parity] & slot_free & choice_valid;
   wire                 read_done = issue & (read_count == LAST_ROW);
-  wire [5:0]           choice_pointer = pointers[6*choice_segment +: 6];
+  reg  [5:0]           choice_pointer;
   wire [ROW_BITS-1:0]  read_index = {choice_segment, choice_pointer[4:0]};
   wire                 read_half = (HALVES > 1) & read_index[ROW_BITS-1];
   wire [BANK_BITS-1:0] read_bank = (read_parity ? ODD_BANKS : {BANK_BITS{1'b0}}) + read_half;
+
+  integer pointer_index;
+
+  always @* begin
+    choice_pointer = 6'd0;
+    for (pointer_index = 0; pointer_index < SEGMENTS; pointer_index = pointer_index + 1)
+      choice_pointer = choice_pointer | (pointers[6*pointer_index +: 6] & {6{choice_segment == pointer_index}});
+  end
 
   always @(posedge clk) begin
     if (rst) begin
@@ -178,14 +166,14 @@ module gju_lane #(
       if (read_done) begin
         read_parity <= ~read_parity;
         head_count <= {(SEGMENT_BITS+1){1'b0}};
-      end else if (head_count < HEAD_READS)
+      end else if (head_phase)
         head_count <= head_count + 1'b1;
     end
   end
 
   genvar segment;
   generate
-    for (segment = 0; segment < SEGMENTS; segment = segment + 1) begin : g_segment
+    for (segment = 0; segment < SEGMENTS; segment = segment + 1) begin : g_pointer
       reg [5:0] pointer;
 
       always @(posedge clk) begin
@@ -196,7 +184,7 @@ module gju_lane #(
       end
 
       assign pointers[6*segment +: 6] = pointer;
-      assign issued_out[segment] = pointer[5];
+      assign has_rows[segment] = ~pointer[5];
     end
   endgenerate
 
@@ -266,8 +254,8 @@ module gju_lane #(
   // Read data reaches bank_rdata three cycles after the choice: port flop, macro, wrapper register.
   reg [2:0]              tag_valid;
   reg [SEGMENT_BITS-1:0] tag_segment [0:2];
+  reg [SLOT_BITS-1:0]    tag_slot [0:2];
   reg [2:0]              tag_last_row;
-  reg [2:0]              tag_last_run;
   reg [2:0]              tag_parity;
   reg [BANK_BITS-1:0]    tag_bank [0:2];
 
@@ -282,135 +270,173 @@ module gju_lane #(
     tag_segment[0] <= choice_segment;
     tag_segment[1] <= tag_segment[0];
     tag_segment[2] <= tag_segment[1];
+    tag_slot[0] <= free_slot;
+    tag_slot[1] <= tag_slot[0];
+    tag_slot[2] <= tag_slot[1];
     tag_last_row <= {tag_last_row[1:0], choice_pointer == 6'd31};
-    tag_last_run <= {tag_last_run[1:0], read_count == LAST_ROW};
     tag_parity <= {tag_parity[1:0], read_parity};
     tag_bank[0] <= read_bank;
     tag_bank[1] <= tag_bank[0];
     tag_bank[2] <= tag_bank[1];
   end
 
-  wire        landing = tag_valid[2];
-  wire [63:0] landing_row = bank_rdata[64*tag_bank[2] +: 64];
+  wire                 landing = tag_valid[2];
+  wire                 landing_current = landing & (tag_parity[2] == read_parity);
+  wire [BANK_BITS-1:0] landing_bank = tag_bank[2];
+  reg  [63:0]          landing_data;
+  integer              bank_index;
 
-  // FRONTIERS
-  // The last row of a run resets the array for the next run instead of updating it.
-  reg                frontier_parity;
-  reg [ROW_BITS-1:0] arrived;
+  always @* begin
+    landing_data = 64'd0;
+    for (bank_index = 0; bank_index < BANKS; bank_index = bank_index + 1)
+      landing_data = landing_data | (bank_rdata[64*bank_index +: 64] & {64{landing_bank == bank_index}});
+  end
 
-  wire reinit = landing & tag_last_run[2];
-  wire update = landing & ~tag_last_run[2];
+  wire [65:0] landing_row = {tag_last_row[2], tag_parity[2], landing_data};
 
-  gju_frontier_array #(
-    .SEGMENTS     (SEGMENTS),
-    .SEGMENT_BITS (SEGMENT_BITS),
-    .WINDOW       (WINDOW)
-  ) u_frontier (
-    .clk            (clk),
-    .rst            (rst),
-    .reinit         (reinit),
-    .update         (update),
-    .update_segment (tag_segment[2]),
-    .update_key     (landing_row[63:32]),
-    .update_last    (tag_last_row[2]),
-    .window_state   (window_state),
-    .window_segment (window_segment),
-    .first_state    (first_state),
-    .first_key      (first_key)
-  );
+  // START COUNT
+  // Rows of the run being read that have landed, up to START_ROWS.
+  reg [ARRIVED_BITS-1:0] arrived;
 
   always @(posedge clk) begin
-    if (rst) begin
-      frontier_parity <= 1'b0;
-      arrived <= {ROW_BITS{1'b0}};
-    end else if (reinit) begin
-      frontier_parity <= ~frontier_parity;
-      arrived <= {ROW_BITS{1'b0}};
-    end else if (update)
+    if (rst | read_done)
+      arrived <= {ARRIVED_BITS{1'b0}};
+    else if (landing_current & (arrived != START_LIMIT))
       arrived <= arrived + 1'b1;
   end
 
-  // ARRIVAL REGISTER
-  reg        arrival_valid;
-  reg        arrival_parity;
-  reg [63:0] arrival_row;
-  wire       arrival_clk;
-
-  always @(posedge clk) begin
-    if (rst)
-      arrival_valid <= 1'b0;
-    else
-      arrival_valid <= landing;
-  end
-
-  gju_clock_gate u_arrival_gate (
-    .clk         (clk),
-    .enable      (landing),
-    .test_enable (test_enable),
-    .gated_clk   (arrival_clk)
+  // FORECAST
+  gju_read_forecast #(
+    .SEGMENTS     (SEGMENTS),
+    .SEGMENT_BITS (SEGMENT_BITS)
+  ) u_forecast (
+    .clk            (clk),
+    .rst            (rst),
+    .update         (landing_current),
+    .update_segment (tag_segment[2]),
+    .update_key     (landing_data[63:32]),
+    .clear          (read_done),
+    .has_rows       (has_rows),
+    .choice_valid   (forecast_valid),
+    .choice_segment (forecast_segment)
   );
 
-  always @(posedge arrival_clk) begin
-    arrival_parity <= tag_parity[2];
-    arrival_row <= landing_row;
-  end
-
-  // PREFETCH BUFFER
+  // POP RULE
+  // The lowest head leaves once every segment of its run has its HEAD, has given all its rows,
+  // or is tied: its last row read back has left with the key that the lowest head has now, so
+  // none of its later rows can be lower. The first row of a run also waits for START_ROWS
+  // landings unless all its rows have been read.
   reg                pop_parity;
   reg [ROW_BITS-1:0] pop_count;
+  reg [SEGMENTS-1:0] segment_done;
+  reg [SEGMENTS-1:0] segment_tied;
+  reg [31:0]         last_key;
   reg                queue_valid;
   reg                queue_second_valid;
   reg [63:0]         queue_row;
   reg [63:0]         queue_second_row;
 
-  wire        head_valid;
-  wire        head_parity;
-  wire [63:0] head_row;
-  wire        insert_first;
+  wire                    first_valid;
+  wire                    first_parity;
+  wire [31:0]             first_key;
+  wire [SEGMENT_BITS-1:0] first_segment;
+  wire [SEGMENTS-1:0]     head_valid;
+  wire [64:0]             pop_row;
+  wire                    pop_next_valid;
+  wire [32:0]             pop_next_rank;
+  wire                    landing_head;
 
-  // A row may leave once no segment of its run can still deliver a lower key. The first row of
-  // a run also waits for START_ROWS arrivals, which sets the lead that no input order exhausts.
-  wire frontier_ahead = frontier_parity ^ pop_parity;
-  wire safe = frontier_ahead | (first_state == EXHAUSTED)
-            | ((first_state == KNOWN) & (head_row[63:32] <= first_key));
-  wire started = (pop_count != {ROW_BITS{1'b0}}) | frontier_ahead | (arrived >= START_LIMIT);
-  wire pop = head_valid & safe & started & ~insert_first & ~queue_second_valid;
+  wire same_key = first_key == last_key;
+  wire safe = &(head_valid | segment_done | (segment_tied & {SEGMENTS{same_key}}));
+  wire started = (pop_count != {ROW_BITS{1'b0}}) | (read_parity != pop_parity) | (arrived == START_LIMIT);
+  wire pop = first_valid & safe & started & ~queue_second_valid;
+  wire run_end = pop & (pop_count == LAST_ROW);
 
-  gju_prefetch_buffer #(.DEPTH(BUFFER_ROWS)) u_buffer (
-    .clk           (clk),
-    .rst           (rst),
-    .test_enable   (test_enable),
-    .pop_parity    (pop_parity),
-    .insert        (arrival_valid),
-    .insert_parity (arrival_parity),
-    .insert_row    (arrival_row),
-    .pop           (pop),
-    .head_valid    (head_valid),
-    .head_parity   (head_parity),
-    .head_row      (head_row),
-    .insert_first  (insert_first)
-  );
+  // A segment popped with no NEXT becomes tied, and every tie ends with the first pop of a
+  // higher key. The bit matters only while the HEAD is empty, which it can become only
+  // through such a pop. With the start lead no higher key leaves while a tied segment is
+  // empty, so the end of a tie is never reached in operation. It is kept so that the rule
+  // stays safe without the lead argument.
+  wire [SEGMENTS-1:0] popped_segment = {{(SEGMENTS-1){1'b0}}, 1'b1} << first_segment;
 
   always @(posedge clk) begin
     if (rst) begin
       pop_parity <= 1'b0;
       pop_count <= {ROW_BITS{1'b0}};
-      reserved <= {BUFFER_BITS{1'b0}};
-    end else begin
-      if (pop) begin
-        pop_count <= (pop_count == LAST_ROW) ? {ROW_BITS{1'b0}} : pop_count + 1'b1;
-        if (pop_count == LAST_ROW)
-          pop_parity <= ~pop_parity;
-      end
-      if (issue & ~pop)
-        reserved <= reserved + 1'b1;
-      else if (pop & ~issue)
-        reserved <= reserved - 1'b1;
+    end else if (pop) begin
+      pop_count <= run_end ? {ROW_BITS{1'b0}} : pop_count + 1'b1;
+      if (run_end)
+        pop_parity <= ~pop_parity;
     end
   end
 
+  always @(posedge clk) begin
+    if (rst | run_end) begin
+      segment_done <= {SEGMENTS{1'b0}};
+      segment_tied <= {SEGMENTS{1'b0}};
+    end else if (pop) begin
+      segment_done <= segment_done | (popped_segment & {SEGMENTS{pop_row[64]}});
+      segment_tied <= (segment_tied & {SEGMENTS{same_key}}) | (popped_segment & {SEGMENTS{~pop_next_valid}});
+    end
+  end
+
+  // Read only through a tied bit, which is never set before the first pop.
+  always @(posedge clk) begin
+    if (pop)
+      last_key <= first_key;
+  end
+
+  // SEGMENT ROWS
+  gju_segment_buffer #(
+    .SEGMENTS     (SEGMENTS),
+    .SEGMENT_BITS (SEGMENT_BITS),
+    .SLOTS        (SLOTS),
+    .SLOT_BITS    (SLOT_BITS)
+  ) u_buffer (
+    .clk             (clk),
+    .rst             (rst),
+    .test_enable     (test_enable),
+    .allocate        (issue),
+    .slot_free       (slot_free),
+    .free_slot       (free_slot),
+    .landing         (landing),
+    .landing_segment (tag_segment[2]),
+    .landing_slot    (tag_slot[2]),
+    .landing_row     (landing_row),
+    .pop             (pop),
+    .pop_segment     (first_segment),
+    .head_valid      (head_valid),
+    .pop_row         (pop_row),
+    .pop_next_valid  (pop_next_valid),
+    .pop_next_rank   (pop_next_rank),
+    .landing_head    (landing_head)
+  );
+
+  // HEAD ARRAY
+  gju_head_array #(
+    .SEGMENTS     (SEGMENTS),
+    .SEGMENT_BITS (SEGMENT_BITS)
+  ) u_heads (
+    .clk             (clk),
+    .rst             (rst),
+    .pop_parity      (pop_parity),
+    .remove          (pop),
+    .insert_next     (pop & pop_next_valid),
+    .next_parity     (pop_next_rank[32]),
+    .next_key        (pop_next_rank[31:0]),
+    .next_segment    (first_segment),
+    .insert_landing  (landing_head),
+    .landing_parity  (tag_parity[2]),
+    .landing_key     (landing_data[63:32]),
+    .landing_segment (tag_segment[2]),
+    .first_valid     (first_valid),
+    .first_parity    (first_parity),
+    .first_key       (first_key),
+    .first_segment   (first_segment)
+  );
+
   // OUTPUT QUEUE
-  // Two rows, so that out_pop reaches only these registers and not the buffer's moves.
+  // Two rows, so that out_pop reaches only these registers and not the merge.
   wire queue_load = (out_pop & (queue_second_valid | pop)) | (~queue_valid & pop);
   wire queue_second_load = pop & ((out_pop & queue_second_valid) | (~out_pop & queue_valid & ~queue_second_valid));
   wire queue_clk;
@@ -446,16 +472,16 @@ module gju_lane #(
   );
 
   always @(posedge queue_clk)
-    queue_row <= (out_pop & queue_second_valid) ? queue_second_row : head_row;
+    queue_row <= (out_pop & queue_second_valid) ? queue_second_row : pop_row[63:0];
 
   always @(posedge queue_second_clk)
-    queue_second_row <= head_row;
+    queue_second_row <= pop_row[63:0];
 
   assign out_valid = queue_valid;
   assign out_row = queue_row;
 
   assign busy = (|merge_busy) | (write_count != {ROW_BITS{1'b0}}) | (|bank_full) | (|tag_valid)
-              | arrival_valid | head_valid | queue_valid;
+              | (|head_valid) | queue_valid;
 
   // CHECKS
   always @(posedge clk) begin
@@ -464,10 +490,12 @@ module gju_lane #(
         else $error("lane %0d: read and write on one level-A bank", LANE);
       assert (!(out_pop & ~queue_valid))
         else $error("lane %0d: out_pop without a row", LANE);
-      assert (!(pop & (head_parity != pop_parity)))
+      assert (!(pop & (first_parity != pop_parity)))
         else $error("lane %0d: row of the next run leaves first", LANE);
-      assert (!(bank_full[read_parity] & (head_count == HEAD_READS) & (reserved < BUFFER_LIMIT) & ~choice_valid))
-        else $error("lane %0d: no readable segment in the window", LANE);
+      assert (!(run_end & ~(&(segment_done | popped_segment))))
+        else $error("lane %0d: run ends before every segment is done", LANE);
+      assert (!(bank_full[read_parity] & ~head_phase & slot_free & ~forecast_valid))
+        else $error("lane %0d: no readable segment", LANE);
     end
   end
 

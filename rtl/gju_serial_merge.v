@@ -124,8 +124,24 @@ module gju_serial_merge #(
         .gated_clk   (row_clk)
       );
 
+      // Decoded select of the first slot, which maps to an AND-OR tree rather than a shifter
+      reg [63:0]          first_row;
+      reg [SLOT_BITS-1:0] first_next;
+
+      always @* begin : p_first_select
+        integer slot;
+
+        first_row = 64'b0;
+        first_next = {SLOT_BITS{1'b0}};
+        for (slot = 0; slot < BLOCK; slot = slot + 1)
+          if (first == slot) begin
+            first_row = first_row | slot_rows[64*slot +: 64];
+            first_next = first_next | next_slots[SLOT_BITS*slot +: SLOT_BITS];
+          end
+      end
+
       always @(posedge row_clk)
-        row <= refill[list] ? slot_rows[64*first +: 64] : in_row;
+        row <= refill[list] ? first_row : in_row;
 
       always @(posedge clk) begin
         if (rst) begin
@@ -136,7 +152,7 @@ module gju_serial_merge #(
           if (append[list] & empty_after[list])
             first <= write_slot;
           else if (refill[list])
-            first <= next_slots[SLOT_BITS*first +: SLOT_BITS];
+            first <= first_next;
           if (append[list])
             last <= write_slot;
           if (refill[list] & ~append[list])

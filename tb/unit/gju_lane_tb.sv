@@ -15,6 +15,7 @@ module gju_lane_tb;
   localparam DUPLICATES = 4;
   localparam INTERLEAVED = 5;
   localparam RESERVED = 6;
+  localparam BLOCKS = 7;
 
   localparam POP_ALWAYS = 0;
   localparam POP_RANDOM = 1;
@@ -170,6 +171,7 @@ module gju_lane_tb;
       DUPLICATES:  key = $urandom_range(3);
       INTERLEAVED: key = (index % 32) * SEGMENTS + index / 32;
       RESERVED:    key = ($urandom_range(3) == 0) ? 32'hFFFF_FFFF : $urandom;
+      BLOCKS:      key = (SEGMENTS - 1 - index / 32) * 1000 + $urandom_range(1099);
       default:     key = $urandom;
     endcase
     return {key, $urandom};
@@ -310,9 +312,11 @@ module gju_lane_tb;
     run_case("duplicates", {DUPLICATES, DUPLICATES, DUPLICATES, DUPLICATES}, 0, POP_ALWAYS, 0);
     run_case("interleaved", {INTERLEAVED, INTERLEAVED, INTERLEAVED, INTERLEAVED}, 0, POP_ALWAYS, 0);
     run_case("mixed", {ASCENDING, RANDOM, INTERLEAVED, DESCENDING, SINGLE, RESERVED}, 0, POP_ALWAYS, 0);
+    run_case("reversed blocks", {BLOCKS, BLOCKS, BLOCKS, BLOCKS}, 0, POP_ALWAYS, 0);
     run_case("pause between runs", {RANDOM, INTERLEAVED, ASCENDING}, 50, POP_ALWAYS, 0);
     run_case("level B at 60%", {RANDOM, INTERLEAVED, SINGLE, RANDOM}, 0, POP_RANDOM, 0);
     run_case("level B stops", {INTERLEAVED, RANDOM, ASCENDING, RANDOM}, 0, POP_STOP, 0);
+    run_case("stops, tied keys", {DUPLICATES, SINGLE, BLOCKS, ASCENDING}, 0, POP_STOP, 0);
     run_case("input gaps", {RANDOM, DESCENDING, RANDOM}, 0, POP_ALWAYS, 30);
 
     if (failures != 0)

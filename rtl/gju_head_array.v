@@ -1,0 +1,139 @@
+// Segment heads of the lane merge, kept sorted by (run order, key), one entry per valid HEAD.
+module gju_head_array #(
+  parameter SEGMENTS = 8,
+  parameter SEGMENT_BITS = 3
+) (
+  input                     clk,
+  input                     rst,
+  input                     pop_parity,
+  input                     remove,
+  input                     insert_next,
+  input                     next_parity,
+  input  [31:0]             next_key,
+  input  [SEGMENT_BITS-1:0] next_segment,
+  input                     insert_landing,
+  input                     landing_parity,
+  input  [31:0]             landing_key,
+  input  [SEGMENT_BITS-1:0] landing_segment,
+  output                    first_valid,
+  output                    first_parity,
+  output [31:0]             first_key,
+  output [SEGMENT_BITS-1:0] first_segment
+);
+
+  localparam WIDTH = 33 + SEGMENT_BITS;   // parity, key, segment
+
+  // Entries are padded by two empty ones on each side.
+  wire [SEGMENTS+3:0]           valids;
+  wire [WIDTH*(SEGMENTS+4)-1:0] fields;
+  wire [SEGMENTS-1:0]           next_ahead;
+  wire [SEGMENTS-1:0]           landing_ahead;
+
+  wire [WIDTH-1:0] next_field = {next_parity, next_key, next_segment};
+  wire [WIDTH-1:0] landing_field = {landing_parity, landing_key, landing_segment};
+  wire [32:0]      next_rank = {next_parity ^ pop_parity, next_key};
+  wire [32:0]      landing_rank = {landing_parity ^ pop_parity, landing_key};
+
+  // A new key goes behind every entry of equal rank, and NEXT goes ahead of the landing row
+  // on a tie.
+  wire landing_first = insert_next & insert_landing & (landing_rank < next_rank);
+  wire next_first = insert_next & insert_landing & ~(landing_rank < next_rank);
+
+  // COMPARES
+  genvar entry;
+  generate
+    for (entry = 0; entry < SEGMENTS; entry = entry + 1) begin : g_compare
+      wire [WIDTH-1:0] field = fields[WIDTH*(entry+2) +: WIDTH];
+      wire [32:0]      rank = {field[WIDTH-1] ^ pop_parity, field[SEGMENT_BITS +: 32]};
+
+      assign next_ahead[entry] = ~valids[entry+2] | (next_rank < rank);
+      assign landing_ahead[entry] = ~valids[entry+2] | (landing_rank < rank);
+    end
+  endgenerate
+
+  assign valids[1:0] = 2'b00;
+  assign valids[SEGMENTS+3:SEGMENTS+2] = 2'b00;
+  assign fields[2*WIDTH-1:0] = {2*WIDTH{1'b0}};
+  assign fields[WIDTH*(SEGMENTS+2) +: 2*WIDTH] = {2*WIDTH{1'b0}};
+
+  // SHIFTS
+  // Counted over the entries that remain after the removal, which is always of the lowest
+  // entry, so neither new key can go ahead of it. A remaining entry moves back by the number
+  // of new keys that go ahead of it, and a new key lands where its compares turn from behind
+  // to ahead.
+  wire [SEGMENTS-1:0] next_edge = remove ? {1'b1, next_ahead[SEGMENTS-1:1]} : next_ahead;
+  wire [SEGMENTS-1:0] landing_edge = remove ? {1'b1, landing_ahead[SEGMENTS-1:1]} : landing_ahead;
+
+  // Bit p+2 of a shift vector and bit p+1 of a place vector stand for place p, so that the
+  // places ahead of entry 0 read as zero.
+  wire [SEGMENTS+1:0] next_shift = {{SEGMENTS{insert_next}} & next_edge, 2'b00};
+  wire [SEGMENTS+1:0] landing_shift = {{SEGMENTS{insert_landing}} & landing_edge, 2'b00};
+  wire [SEGMENTS:0]   next_place = {next_edge & ~{next_edge[SEGMENTS-2:0], 1'b0}, 1'b0};
+  wire [SEGMENTS:0]   landing_place = {landing_edge & ~{landing_edge[SEGMENTS-2:0], 1'b0}, 1'b0};
+
+  // ENTRIES
+  generate
+    for (entry = 0; entry < SEGMENTS; entry = entry + 1) begin : g_entry
+      reg             valid;
+      reg [WIDTH-1:0] field;
+
+      // Remaining entries at this place, one place ahead and two places ahead.
+      wire stay = ~next_shift[entry+2] & ~landing_shift[entry+2];
+      wire one_back = next_shift[entry+1] ^ landing_shift[entry+1];
+      wire two_back = next_shift[entry] & landing_shift[entry];
+      wire take_next = insert_next & (landing_first ? next_place[entry] : next_place[entry+1]);
+      wire take_landing = insert_landing & (next_first ? landing_place[entry] : landing_place[entry+1]);
+
+      // The same places counted in the entries before the removal.
+      wire from_behind = remove & stay;
+      wire from_here = (~remove & stay) | (remove & one_back);
+      wire from_one_ahead = (~remove & one_back) | (remove & two_back);
+      wire from_two_ahead = ~remove & two_back;
+
+      wire [WIDTH-1:0] new_field = (fields[WIDTH*(entry+3) +: WIDTH] & {WIDTH{from_behind}})
+                                 | (fields[WIDTH*(entry+2) +: WIDTH] & {WIDTH{from_here}})
+                                 | (fields[WIDTH*(entry+1) +: WIDTH] & {WIDTH{from_one_ahead}})
+                                 | (fields[WIDTH*entry +: WIDTH] & {WIDTH{from_two_ahead}})
+                                 | (next_field & {WIDTH{take_next}})
+                                 | (landing_field & {WIDTH{take_landing}});
+      wire new_valid = (valids[entry+3] & from_behind) | (valids[entry+2] & from_here)
+                     | (valids[entry+1] & from_one_ahead) | (valids[entry] & from_two_ahead)
+                     | take_next | take_landing;
+
+      always @(posedge clk) begin
+        if (rst)
+          valid <= 1'b0;
+        else
+          valid <= new_valid;
+      end
+
+      always @(posedge clk)
+        field <= new_field;
+
+      assign valids[entry+2] = valid;
+      assign fields[WIDTH*(entry+2) +: WIDTH] = field;
+    end
+  endgenerate
+
+  assign first_valid = valids[2];
+  assign first_parity = fields[3*WIDTH-1];
+  assign first_key = fields[2*WIDTH+SEGMENT_BITS +: 32];
+  assign first_segment = fields[2*WIDTH +: SEGMENT_BITS];
+
+  // CHECKS
+  wire full = valids[SEGMENTS+1];
+  wire one_short = valids[SEGMENTS] & ~full;
+  wire both = insert_next & insert_landing;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!((full & ~remove & (insert_next | insert_landing)) | (full & remove & both) | (one_short & ~remove & both)))
+        else $error("head array overflow");
+      assert (!(remove & ~valids[2]))
+        else $error("head array: removal while empty");
+      assert (!(remove & ((insert_next & next_ahead[0]) | (insert_landing & landing_ahead[0]))))
+        else $error("head array: new key below the removed head");
+    end
+  end
+
+endmodule
