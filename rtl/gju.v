@@ -1,6 +1,6 @@
 // Sort-merge groupjoin unit: probe runs sorted, joined with dimension tables and aggregated per key.
 module gju #(
-  parameter LANES = 4
+  parameter LANES = 2
 ) (
   input          clk,
   input          rst_n,
