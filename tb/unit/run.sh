@@ -62,6 +62,11 @@ for unit in $units; do
   # shellcheck disable=SC2086
   "$folder/${unit}_tb" $plusargs > "$folder/run1.log" 2>&1
   status=$?
+  # The merge tree bench draws the stimulus of the level-B cycle model, whose trace must match line for line.
+  if [ $status -eq 0 ] && [ "$unit" = gju_merge_tree ]; then
+    python3 model/level_b_schedule.py --lanes 4 --compare "$folder/run1.log" > "$folder/compare.log" 2>&1 \
+      || { tail -n 5 "$folder/compare.log"; status=1; }
+  fi
   seconds=$(( $(date +%s) - start ))
   if [ $status -eq 0 ] && grep -q "BENCH PASS" "$folder/run1.log" \
      && ! grep -q "BENCH FAIL\|%Error" "$folder/run1.log"; then
