@@ -58,10 +58,22 @@
       "tb/gju_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/gju_model_case.hex"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=random +seed=2 +pclk_ns=9.7",
+      "+test=random +seed=3 +pclk_ns=9.93",
+      "+test=ordered +seed=4",
+      "+test=errors +seed=5",
+      "+test=patterns +seed=6",
+      "+test=skew +seed=7",
+      "+test=core_reset +seed=8 +pclk_ns=9.81",
+      "+test=apb_reset +seed=9 +pclk_ns=9.77",
+      "+test=bist +seed=10",
+      "+test=model +seed=11"
     ]
   },
   "spec": "doc/spec.rst",
