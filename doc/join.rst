@@ -43,7 +43,9 @@ the join, which the unit bench checks.
 Dimension input
 ---------------
 
-A beat accepted on the dimension port is registered in the cycle of the transfer. In the next cycle both rows are
+A beat accepted on the dimension port is registered in the cycle of the transfer. The input register loads the port
+in every cycle and a valid flag marks the cycles that follow a transfer, so ``dim_valid`` reaches only that flag and
+the ready flag and does not fan out to the 129 data flops. In the next cycle both rows are
 checked, and the beat goes to the write register, which drives the write ports of both staging macros. Row 0 of every
 beat goes to wrapper 0 and row 1 to wrapper 1, at the same address, so one beat is one word in each macro.
 
@@ -56,7 +58,8 @@ check.
 
 Flow control. ``dim_ready`` is the ready flag ANDed with ``enable``, so ``enable`` closes the port in the same cycle.
 The flag for the next cycle is set when the beats held in the write register and the macros, plus the beat in the
-input register, plus the beat that may be accepted in the current cycle, number at most 127. A beat therefore only
+input register, plus the beat that may be accepted in the current cycle, number at most 127. Both outcomes of the
+current transfer are compared beforehand, and the transfer selects between them last. A beat therefore only
 enters the write register when a macro word is free. With nothing taken out, the port accepts exactly 132 beats: 128
 macro words and the 4 output entries.
 
@@ -187,12 +190,14 @@ the queue's tail. When the result register is free and the queue is empty, the f
 to the result register, so an empty queue costs no cycle. The write addresses do not depend on ``res_ready``, only the
 load of the result register does.
 
-The run number and the trailer's record count are added when an entry is loaded into the result register. The run
-number counts trailers loaded since reset, modulo 65,536, and the record count counts records loaded since the last
-trailer. ``stat_record`` and ``stat_run`` pulse in the cycle after a record or a trailer is taken.
+The run number counts trailers loaded into the result register since reset, modulo 65,536, and the trailer's record
+count counts records loaded since the last trailer. Both are formed from the entry that the result register holds
+(its run number, its record count and its trailer flag), so ``res_ready`` reaches them only through the register's
+clock gate. A flag set by the first load after reset stands for the zero that the register does not hold. ``stat_record`` and ``stat_run`` pulse in the cycle after a record or a trailer is taken.
 
 ``hold`` is a register. It is set for the next cycle when the entries that stage 9 will present then, added to the
-entries in the result register and the queue, would exceed nine, counting no transfer in the next cycle. While it is
+entries in the result register and the queue, would exceed nine, counting no transfer in the next cycle. The sum is
+formed for both values of ``res_ready``, which selects last. While it is
 high, the join retires no beat and the join output register, the segment register and the carry keep their contents.
 The queue can therefore never overflow, which an assertion checks.
 
@@ -338,6 +343,43 @@ At 1.0 GHz with 30 ps uncertainty the worst setup slack is +66 ps, on the carry 
 take much of that margin, so the join and the reducer may need the SLVT cells that the floorplan allows them. These
 figures are estimates and are recorded with the run that first places the block.
 
+The first placement at two lanes failed on two port paths. ``dim_valid`` (500 ps input delay) drove the enables of
+the 129 input flops through three buffers, and ``res_ready`` (450 ps) reached the run number through its incrementer,
+where synthesis had moved the load enable into the carry:
+
+.. code-block:: text
+
+     33  144.7  914.1 ^ place30613/Y (BUFx2_ASAP7_75t_L)
+                -53.7   slack (VIOLATED)      dim_valid -> in_beat[32]
+      2   55.2  907.3 v _186279_/Y (OR3x1_ASAP7_75t_R)
+                -23.5   slack (VIOLATED)      res_ready -> run_number[15]
+
+The input register now loads in every cycle, and the ready flag is compared for both outcomes of the transfer, so
+``dim_valid`` passes the input buffer, the transfer gate and one multiplexer. The run number and record count are
+formed from the result register's own contents, and the queue count and ``hold`` are formed for both values of
+``res_ready``. The block has not been placed again, so the after figures are estimates from the placed gate delays
+of the remaining stages and the module trial synthesis (LVT, no wires, 5% derate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Path
+     - Endpoints
+     - Placed before
+     - Trial before, after
+     - Estimate after placement
+   * - ``dim_valid`` to ``gju_dim_input``
+     - 98
+     - -53.7 ps
+     - +278, +351 ps
+     - about +220 ps
+   * - ``res_ready`` to ``gju_result``
+     - 4
+     - -23.5 ps
+     - +195, +322 ps
+     - about +190 ps
+
 Verification
 ------------
 
@@ -371,5 +413,6 @@ Each bench was seen to fail once on a changed unit: an order check that ignores 
 early, a carry minimum with the compare reversed, and a hold rule one entry too generous. The model fails when its
 refill rule is changed by one row.
 
-Not covered yet. Timing is an estimate from the trial synthesis until the block is placed. The unit benches do not
-drive ``test_enable``. The join does not check ``tree_parity`` against its row count.
+Not covered yet. Timing is an estimate from the trial synthesis until the block is placed again. The result bench
+has no reset in mid-traffic, so the first-load flag of the run number is covered only by the top-level bench. The
+unit benches do not drive ``test_enable``. The join does not check ``tree_parity`` against its row count.

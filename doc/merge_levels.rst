@@ -272,7 +272,7 @@ loaded as well.
 Latency
 -------
 
-A beat that is not queued behind others reaches ``tree_beat`` six cycles after its read address is registered (four
+A beat that is not queued behind others reaches ``tree_beat`` six cycles after its read address is registered (five
 with two lanes):
 
 .. list-table::
@@ -290,16 +290,16 @@ with two lanes):
      - Macro output.
    * - 2
      - Wrapper read register, through the head bypass into a leaf.
-     - Wrapper read register, into the unit.
+     - Wrapper read register, into the head register.
    * - 3
      - Leaf feedback register.
-     - Feedback register.
+     - Head register, into the unit.
    * - 4
      - Queue head register.
-     - ``tree_beat``.
+     - Feedback register.
    * - 5
      - Root feedback register.
-     -
+     - ``tree_beat``.
    * - 6
      - ``tree_beat``.
      -
@@ -308,7 +308,7 @@ Both the cycle model and the tree testbench time every row from its read address
 cycles it waited: behind earlier beats of its lane, at its head while not taken or not yet released, in a feedback
 register beyond one cycle, and in a queue. The testbench counts a cycle in which a released beat had arrived at the
 front of its lane but was not shown as latency, not as a wait, so a missing bypass fails the check. The remainder
-never exceeds 6 (4 with two lanes) in any case run. Because of the release and the lead it keeps, few rows travel
+never exceeds 6 (5 with two lanes) in any case run. Because of the release and the lead it keeps, few rows travel
 without waiting at full rate.
 
 Timing structure
@@ -316,8 +316,13 @@ Timing structure
 
 The long paths and how they are cut:
 
-- Bypass into a leaf. The wrapper read register reaches a lane's head through the set multiplexer and the head
-  multiplexer. The set select is kept per lane (``data_upper``) so that each select drives one lane's 256 bits.
+- Bypass into a leaf. With four lanes the wrapper read register reaches a lane's head through the set multiplexer
+  and the head multiplexer. The set select is kept per lane (``data_upper``) so that each select drives one lane's
+  256 bits.
+- Registered head. With two lanes the tree has one level and uses four of the six latency cycles, so every beat is
+  registered in its head before the unit sees it. The head multiplexer is gone, and the unit's compares, its pop
+  and the list state start from the head register. ``gju_beat_buffer`` chooses this when
+  ``3 + 2 log2(L)`` cycles fit the budget of six. The read schedule and the buffer rules are the same for both.
 - Leaf input choice and rank merge. The keys are compared by trees of (lower, same) pairs rather than ripple
   compares. Both rank merges run in parallel with the 33-bit input choice, which then steers only the last
   multiplexer. The data selects of the feedback register and of the emitted beat do not include ``advance``, so a
@@ -363,6 +368,42 @@ or routing.
 
 The loop from a head through a leaf's choice to its pop and back into level B is the one to watch. The plan allows
 SLVT in the merge loops, and the leaves placed next to the level-B read registers save the wire.
+
+The first placement at two lanes (slow corner, functional mode, 5% OCV and 30 ps uncertainty, parasitics estimated
+from placement) failed on the bypass. Every failing level-B path starts at ``data_upper``, which drives 34 loads
+through three buffers, passes the set and head multiplexers, and reaches the head multiplexer output at 468 ps. The
+root's key compare and input choice follow, then either the pop into the list state and free mask or the emitted
+beat into ``tree_beat``:
+
+.. code-block:: text
+
+     34   76.6  237.2 v place32855/Y (BUFx5_ASAP7_75t_L)
+      2   97.1  468.4 ^ _132790_/Y (AO21x1_ASAP7_75t_R)
+      4   34.8  759.8 ^ _133075_/Y (OA21x2_ASAP7_75t_SL)
+      1   16.1 1068.0 ^ _199264_/Y (AO21x1_ASAP7_75t_SL)
+               -126.3   slack (VIOLATED)
+
+With the registered head these paths start at the head register. We have not placed the block again. The after
+figures below add the placed delay from the head multiplexer output to the endpoint to an assumed 120 ps for the
+head register's clock to output and one buffer. The trial synthesis of level B and the tree together (LVT, no wires,
+5% derate) moves from 124 ps to 238 ps of worst register-to-register slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Path (two lanes)
+     - Endpoints
+     - Placed before
+     - Estimate after
+   * - Level B internal (pop into list state and free mask)
+     - 40
+     - -126.3 ps
+     - about +220 ps
+   * - Level B to the tree (emitted beat into ``tree_beat``)
+     - 275
+     - -107.9 ps
+     - about +240 ps
 
 Cycle model
 -----------
@@ -519,7 +560,10 @@ script requires its read and beat traces to equal the model's line for line
        idle at the end, and the traces equal to the cycle model's.
      - pass, traces equal, remainder 6
 
-We also ran the six tree scenarios at two lanes against the model by hand, with equal traces and a remainder of 4.
+We also ran the six tree scenarios at two lanes, with the registered head, against the model by hand. The traces are
+equal. The model charges the head register cycle to every row, so its remainder of 5 is a bound. The bench charges
+that cycle only when the beat had reached the front of its lane and was released, and gives 4, because at two lanes
+every row in these scenarios waits somewhere on its way.
 Each check was seen to fail on a broken copy of the RTL: a wrong rank select and a wrong input count in the merge
 unit, a unit that never drains (the skew case hangs), a release of ``3 L`` (bubble at full rate), a shifted
 crossbar column, heads shown before their release, a wrong list count after a pop, a room one slot too large
@@ -537,7 +581,9 @@ Weaknesses and open points
   for ``gju_merge_tree`` (2,100 flip-flops). With two lanes it gives 8,700 and 3,000. The four 24-to-1 refill
   multiplexers of 256 bits are the largest logic in level B. Sharing one per leaf would halve them but put the
   leaf's choice in front of a five-level multiplexer.
-- The path from the read register through the bypass and a leaf to the queue is about 80 ps short of 1.0 GHz in
-  LVT in the module trials (section Timing structure). It has not been timed in the floorplan.
+- With four lanes the path from the read register through the bypass and a leaf to the queue is about 80 ps short
+  of 1.0 GHz in LVT in the module trials (section Timing structure). It has not been timed in the floorplan.
+- With two lanes the head is now a register. The after figures under Timing structure are estimates until the block
+  is placed again.
 - ``tree_ready`` reaches the root's control and clock-gate enables in the same cycle, so the join should drive
   it from a register.

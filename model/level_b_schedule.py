@@ -19,6 +19,9 @@ class Geometry:
         self.slots = slots or 6 * lanes
         self.release = release or 5 * lanes
         self.queue_depth = 2
+        # each tree level takes two cycles, so a head register fits the budget only with two lanes
+        self.levels = lanes.bit_length() - 1
+        self.registered_head = 3 + 2 * self.levels <= LATENCY_BOUND
         self.forecast = forecast
 
     def write_place(self, lane, row):
@@ -341,7 +344,7 @@ class LevelB:
         result = []
         for lane in range(self.geometry.lanes):
             beat = self.head[lane]
-            if beat is None and arrival is not None and arrival.lane == lane:
+            if beat is None and arrival is not None and arrival.lane == lane and not self.geometry.registered_head:
                 beat = arrival
             if beat is not None and not self.released[beat.parity]:
                 beat = None
@@ -560,10 +563,10 @@ def simulate(geometry, streams, ready, lane_gap):
 
 # CHECKS
 
-def row_latency(row):
+def row_latency(geometry, row):
     # taken: the cycles in which each unit took the row in; emitted: the cycles in which each unit let it out,
     # and last the first cycle at tree_beat
-    waits = row.taken[0] - (row.address_cycle + 2)
+    waits = row.taken[0] - (row.address_cycle + 2 + int(geometry.registered_head))
     for level in range(len(row.taken)):
         waits += max(0, row.emitted[level] - row.taken[level] - 1)
         if level + 1 < len(row.taken):
@@ -607,7 +610,7 @@ def check(geometry, streams, trace, full_rate):
     # latency
     excess = 0
     for _, row in trace.outputs:
-        latency, waits = row_latency(row)
+        latency, waits = row_latency(geometry, row)
         excess = max(excess, latency - waits)
     figures["latency"] = excess
     if excess > LATENCY_BOUND:

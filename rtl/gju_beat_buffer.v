@@ -35,6 +35,11 @@ module gju_beat_buffer #(
   endfunction
 
   localparam BEAT_BITS = 64 * LANES;
+  localparam MERGE_BUDGET = 6;                   // cycles from read address to tree_beat
+
+  // Every arrival is registered in its head first where the merge levels leave a cycle for it. Each tree level
+  // takes two cycles, so only two lanes can afford it, and four lanes keep the bypass.
+  localparam REGISTERED = 3 + 2 * clog2(LANES) <= MERGE_BUDGET;
   localparam SLOT_BITS = clog2(SLOTS);
   localparam COUNT_BITS = clog2(SLOTS + 1);
 
@@ -101,7 +106,6 @@ module gju_beat_buffer #(
       reg listed_parity;
       wire pop = head_pop[head];
       wire arrives = arrival_valid & arrival_lane[head];
-      wire shown = full ? released[data_parity] : released[arrival_parity];
       wire has_list = count != 0;
       wire stay_append = arrives & full;
       wire pop_append = arrives & full & has_list;
@@ -123,9 +127,18 @@ module gju_beat_buffer #(
       assign refill[head] = pop & full & has_list;
       assign append[head] = pop ? pop_append : stay_append;
 
-      assign head_valid[head] = (full | arrives) & shown;
-      assign head_beat[head*BEAT_BITS +: BEAT_BITS] = full ? data : arrival_rows[head*BEAT_BITS +: BEAT_BITS];
-      assign head_parity[head] = full ? data_parity : arrival_parity;
+      if (REGISTERED) begin : g_registered
+        assign head_valid[head] = full & released[data_parity];
+        assign head_beat[head*BEAT_BITS +: BEAT_BITS] = data;
+        assign head_parity[head] = data_parity;
+      end else begin : g_bypass
+        wire shown = full ? released[data_parity] : released[arrival_parity];
+
+        assign head_valid[head] = (full | arrives) & shown;
+        assign head_beat[head*BEAT_BITS +: BEAT_BITS] = full ? data : arrival_rows[head*BEAT_BITS +: BEAT_BITS];
+        assign head_parity[head] = full ? data_parity : arrival_parity;
+      end
+
       assign lane_idle[head] = ~full & ~has_list;
 
       always @(posedge clk) begin

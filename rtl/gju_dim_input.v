@@ -37,11 +37,11 @@ module gju_dim_input (
 
   assign dim_ready = ready_q & enable;
 
+  // The beat register loads in every cycle and is read only behind in_valid. An enable from dim_valid would
+  // fan out to 129 flops within the port's input budget.
   always @(posedge clk) begin
-    if (accept) begin
-      in_beat <= dim_data;
-      in_last <= dim_last;
-    end
+    in_beat <= dim_data;
+    in_last <= dim_last;
   end
 
   // ORDER CHECK
@@ -96,8 +96,11 @@ module gju_dim_input (
   wire                   read_issue;
   wire [ADDRESS_WIDTH:0] stored = write_pointer - read_pointer;
   wire [ADDRESS_WIDTH:0] stored_next = stored + in_valid - read_issue;
-  wire [ADDRESS_WIDTH+1:0] claimed_next = stored_next + accept;
-  wire ready_next = claimed_next < FIFO_BEATS;
+
+  // Both outcomes of accept are compared ahead, so the port reaches ready_q through one multiplexer.
+  wire room_taken = stored_next < FIFO_BEATS - 1;
+  wire room_idle = stored_next < FIFO_BEATS;
+  wire ready_next = accept ? room_taken : room_idle;
 
   // READ ISSUE
   reg [ADDRESS_WIDTH-1:0] read_address;

@@ -71,10 +71,9 @@ module gju_result #(
   // Every arriving entry is written at the tail, also the one that goes straight to the output register, so
   // that the entry writes do not wait for res_ready.
   wire queue_empty = queue_count == 0;
+  wire output_pending = ~queue_empty | (arriving != 0);
   wire output_free = ~output_valid | res_ready;
-  wire from_queue = output_free & ~queue_empty;
-  wire bypass = output_free & queue_empty & (arriving != 0);
-  wire output_load = from_queue | bypass;
+  wire output_load = output_free & output_pending;
 
   // QUEUE ENTRIES
   reg [ENTRY_WIDTH-1:0]   write_entry [0:QUEUE_DEPTH-1];
@@ -141,8 +140,13 @@ module gju_result #(
   reg [31:0]            output_key;
   reg [ENTRY_WIDTH-34:0] output_fields;             // payload through maximum
   reg [15:0]            output_run;
-  reg [15:0]            run_number;
-  reg [COUNT_WIDTH-1:0] run_records;
+  reg [COUNT_WIDTH-1:0] output_records;            // records of the run up to this entry
+  reg                   output_loaded;             // output register loaded since reset
+
+  // The run number and record count of a new entry follow from the entry it replaces, so res_ready reaches
+  // these registers only through the clock gate.
+  wire [15:0]            run_number = output_loaded ? output_run + output_trailer : 16'd0;
+  wire [COUNT_WIDTH-1:0] run_records = output_loaded ? output_records : {COUNT_WIDTH{1'b0}};
 
   wire output_clock;
 
@@ -158,6 +162,7 @@ module gju_result #(
     output_key <= next_trailer ? {{32-COUNT_WIDTH{1'b0}}, run_records} : next_output[ENTRY_WIDTH-2 -: 32];
     output_fields <= next_output[ENTRY_WIDTH-34:0];
     output_run <= run_number;
+    output_records <= next_trailer ? {COUNT_WIDTH{1'b0}} : run_records + 1'b1;
   end
 
   wire [31:0]            output_payload = output_fields[ENTRY_WIDTH-34 -: 32];
@@ -191,11 +196,17 @@ module gju_result #(
       arriving_held = arriving_held + {2'b00, record_valid[source]};
   end
 
-  wire [POINTER_WIDTH:0]   queue_count_next = queue_count - from_queue + arriving - bypass;
+  // Counts are formed for both values of res_ready, which selects last. A result held at the port adds
+  // one entry to the occupancy.
+  wire [POINTER_WIDTH:0]   queue_count_kept = queue_count + arriving;
+  wire [POINTER_WIDTH:0]   queue_count_less = queue_count_kept - 1'b1;
+  wire [POINTER_WIDTH:0]   queue_count_next = output_load ? queue_count_less : queue_count_kept;
   wire                     output_valid_next = output_load | (output_valid & ~res_ready);
-  wire [POINTER_WIDTH+1:0] occupancy_next = queue_count_next + output_valid_next;
   wire [POINTER_WIDTH:0]   held_entries = {{POINTER_WIDTH-2{1'b0}}, hold ? arriving_held : next_entries};
-  wire hold_next = occupancy_next + held_entries > QUEUE_DEPTH + 1;
+  wire [POINTER_WIDTH+1:0] occupancy_kept = queue_count_kept + held_entries;
+  wire hold_stalled = occupancy_kept > QUEUE_DEPTH;
+  wire hold_moving = occupancy_kept > QUEUE_DEPTH + 1;
+  wire hold_next = (output_valid & ~res_ready) ? hold_stalled : hold_moving;
 
   // CONTROL STATE
   wire transfer = output_valid & res_ready;
@@ -206,8 +217,7 @@ module gju_result #(
       queue_head <= 0;
       queue_tail <= 0;
       queue_count <= 0;
-      run_number <= 16'd0;
-      run_records <= 0;
+      output_loaded <= 1'b0;
       hold <= 1'b0;
       stat_record <= 1'b0;
       stat_run <= 1'b0;
@@ -216,10 +226,8 @@ module gju_result #(
       queue_head <= queue_head + output_load;
       queue_tail <= queue_tail + arriving[POINTER_WIDTH-1:0];
       queue_count <= queue_count_next;
-      if (output_load) begin
-        run_number <= run_number + next_trailer;
-        run_records <= next_trailer ? {COUNT_WIDTH{1'b0}} : run_records + 1'b1;
-      end
+      if (output_load)
+        output_loaded <= 1'b1;
       hold <= hold_next;
       stat_record <= transfer & ~output_trailer;
       stat_run <= transfer & output_trailer;

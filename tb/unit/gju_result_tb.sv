@@ -140,7 +140,7 @@ module gju_result_tb;
     if (!rst) begin
       stat_records <= stat_records + stat_record;
       stat_runs <= stat_runs + stat_run;
-      if (res_last !== res_data[255]) fail("res_last differs from the trailer bit");
+      if (res_valid && res_last !== res_data[255]) fail("res_last differs from the trailer bit");
       if (res_valid && res_ready) begin
         if (expected.size() == 0) begin
           fail($sformatf("unexpected result %h", res_data));
