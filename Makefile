@@ -1,0 +1,114 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export TMPDIR ?= /tmp
+
+FLOW_WORK    = build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/gju/base
+MODES        = func shift mbist
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
+# DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
+  NUM_CORES=4 DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
+OPENROAD = openroad -no_init -no_splash -threads 4 -exit
+
+# KIT COPIES
+# The ICG clock arcs carry a when condition that stops every clock edge in
+# OpenSTA once the test enable is tied high. Report sessions read copies of the
+# sequential libraries without it.
+export FLOW_KIT = $(FLOW_WORK)/kit
+KIT_SEQ = $(foreach vt,LVT RVT SLVT,$(FLOW_KIT)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+$(FLOW_KIT)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+
+.PHONY: synth synth-units floorplan place place-reports ci ci-flow check-floorplan clean-flow
+
+# SYNTHESIS
+synth:
+	$(ORFS) synth
+
+# Cells per unit come from a separate hierarchical run, which keeps every
+# module. The flat run stays the one that the flow uses.
+synth-units:
+	$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 synth
+	python3 flow/synth_units.py $(FLOW_WORK)/reports/asap7/gju/units/synth_stat.txt
+
+# FLOORPLAN AND PLACEMENT
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+	$(MAKE) --no-print-directory place-reports
+
+place-reports: $(KIT_SEQ)
+	mkdir -p $(FLOW_WORK)/place
+	for mode in $(MODES); do \
+	  FLOW_MODE=$$mode FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_OUT=$(FLOW_WORK)/place \
+	    $(OPENROAD) flow/report_timing.tcl > $(FLOW_WORK)/place/timing_$$mode.log 2>&1 || exit 1; \
+	  tail -n 1 $(FLOW_WORK)/place/timing_$$mode.log; \
+	done
+	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb \
+	  $(OPENROAD) flow/report_density.tcl | tee $(FLOW_WORK)/place/density.log
+	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_BOXES=$(FLOW_WORK)/place/boxes.txt \
+	  $(OPENROAD) flow/picture_boxes.tcl > $(FLOW_WORK)/place/boxes.log
+	klayout -zz -r flow/picture.py -rd boxes=$(FLOW_WORK)/place/boxes.txt -rd png=$(FLOW_WORK)/place/gju_place.png
+
+# CHECKS
+# ci-flow runs through global placement, then holds every mode's constraints,
+# the macros and the supply to OpenROAD's own reports.
+ci-flow: floorplan $(KIT_SEQ)
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	rm -rf $(FLOW_WORK)/ci
+	mkdir -p $(FLOW_WORK)/ci
+	for mode in $(MODES); do \
+	  FLOW_MODE=$$mode FLOW_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb FLOW_OUT=$(FLOW_WORK)/ci \
+	    $(OPENROAD) flow/ci_reports.tcl > $(FLOW_WORK)/ci/$$mode.log 2>&1 || exit 1; \
+	done
+	python3 flow/ci_verdict.py $(FLOW_WORK)/ci $(MODES)
+
+check-floorplan:
+	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Every step runs even after a failure, and the target fails if any did.
+ci:
+	failed=0; \
+	signoff run signoff/gju.toml --only lock,design,bench || failed=1; \
+	$(MAKE) --no-print-directory ci-flow || failed=1; \
+	signoff run signoff/gju.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb || failed=1; \
+	$(MAKE) --no-print-directory place check-floorplan || failed=1; \
+	exit $$failed
+
+clean-flow:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects \
+	  $(FLOW_WORK)/ci $(FLOW_WORK)/place
+
+# CONTINUOUS INTEGRATION STEPS
+# .ci/run calls these one by one, with ci-flow in the background.
+RTL_FILES = $(shell python3 flow/design_files.py design.json)
+
+.PHONY: ci-function unit xcheck ci-early ci-check-floorplan
+
+ci-function:
+	signoff run signoff/gju.toml --only lock,design,bench,mutants --out build/signoff/function -j 8
+
+unit:
+	sh tb/unit/run.sh
+
+xcheck:
+	mkdir -p build/xcheck
+	iverilog -g2012 -o build/xcheck/xcheck.vvp -s gju_xcheck_tb tb/gju_xcheck_tb.sv \
+	  models/fakeram_256x64.v models/fakeregfile_128x64.v $(RTL_FILES)
+	vvp -n build/xcheck/xcheck.vvp | tee build/xcheck/xcheck.log
+	grep -q "XCHECK PASS" build/xcheck/xcheck.log
+
+ci-early:
+	signoff run signoff/gju.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early -j 8
+
+ci-check-floorplan:
+	FLOW_GLOBAL=1 FLOW_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -1,0 +1,14 @@
+# CLOCKS
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+source constraints/gju_margins.sdc
+
+# TEST CONTROLS
+# Functional operation holds the test controls low, which selects the reset synchronizers and the functional flop inputs.
+set_case_analysis 0 [get_ports test_mode]
+# Scan shift is off, so clock gates follow their functional enables.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/gju_ports.sdc
+source constraints/gju_resets.sdc
+source constraints/gju_crossings.sdc

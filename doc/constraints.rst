@@ -1,0 +1,172 @@
+Timing constraints
+==================
+
+The block has two clocks, ``clk`` for the core and ``pclk`` for the APB slave, and three modes. Each mode has one SDC
+in ``constraints/``, and the parts that modes share sit in files of their own. The SDC is in ps and fF, as the ASAP7
+Liberty is, while the sign-off configuration and ``design.json`` give times in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``gju_func.sdc``
+     - Functional mode: clocks, test controls held low, then the shared parts below.
+   * - ``gju_mbist.sdc``
+     - MBIST mode. It reads ``gju_func.sdc``, because BIST is started over APB and changes no clock, port or
+       exception.
+   * - ``gju_shift.sdc``
+     - Scan shift: both clocks at 10 ns, test controls high, scan port budgets, no crossing exceptions.
+   * - ``gju_margins.sdc``
+     - Uncertainty and derates.
+   * - ``gju_ports.sdc``
+     - Drivers, loads and the budgets of the functional and APB ports.
+   * - ``gju_resets.sdc``
+     - Bounds on the two asynchronous reset inputs.
+   * - ``gju_crossings.sdc``
+     - Bounds on the ``pclk``/``clk`` handshake (functional and MBIST modes).
+
+The flow reads the functional SDC through ``flow/gju.sdc``, which then frees ``test_mode`` and ``scan_en`` again.
+Repair skips a net held constant, so with the case analysis in place the 45,000-load ``scan_en`` net was never buffered
+(``runs/place-first.rst``). With both controls free, placement and repair see the functional paths and the test-mode
+paths at the functional period, and sign-off's modes hold the controls by case analysis.
+
+Clocks and margins
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Clock
+     - ``func``
+     - ``mbist``
+     - ``shift``
+     - Source
+   * - ``clk``
+     - 1000 ps
+     - 1000 ps
+     - 10000 ps
+     - port ``clk``
+   * - ``pclk``
+     - 10000 ps
+     - 10000 ps
+     - 10000 ps
+     - port ``pclk``
+
+- Uncertainty is 30 ps for setup and 8 ps for hold on both clocks in every mode.
+- On-chip variation is a derate of 0.95 early and 1.05 late on cell and net delays.
+- The SRAM models (``fakeram_256x64``, ``fakeregfile_128x64``) have a typical view only, so their cell delays get
+  0.90 early and 1.10 late instead. Timing that rests on them is an estimate.
+
+In shift mode the tester drives both clocks from one source at 10 ns, in phase. The two domains are then one
+synchronous system, so the shift SDC has no crossing exception, and a chain that passes from one domain to the other
+through its lockup latch is timed like any other path.
+
+Test controls
+-------------
+
+``test_mode`` and ``scan_en`` are held by case analysis, 0 in ``func`` and ``mbist`` and 1 in ``shift``. Held at 0 they
+select the reset synchronizers and the functional flop inputs, and the clock gates follow their enables. Held at 1 they
+bypass the synchronizers, select every scan input and open every clock gate.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the registers (``at_mean_arrival`` from the sign-off helper), so
+the same SDC holds before and after the clock tree. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output sees
+5 fF. Every ``-min`` is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Ports
+     - Clock
+     - Input max
+     - Output max
+     - Modes
+   * - ``probe_data``, ``probe_valid``, ``probe_last``, ``res_ready``
+     - ``clk``
+     - 450 ps
+     -
+     - all
+   * - ``dim_data``, ``dim_valid``, ``dim_last``
+     - ``clk``
+     - 500 ps
+     -
+     - all
+   * - ``res_data``, ``res_valid``, ``res_last``, ``probe_ready``, ``dim_ready``
+     - ``clk``
+     -
+     - 400 ps
+     - all
+   * - APB inputs and outputs
+     - ``pclk``
+     - 5000 ps
+     - 5000 ps
+     - all
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 3000 ps
+     - 3000 ps
+     - ``shift``
+
+The functional budgets stay in force in shift mode, where they are easily met at 10 ns, so that no port path is left
+without a check in any mode.
+
+The scan budgets give the tester 3 ns on each side of the 10 ns shift period and leave the block 7 ns from
+``scan_in`` to the first flop of a chain and from the last flop to ``scan_out``. Both stay in the west-edge corner, so
+the block needs far less. Scan ports have no budget in ``func`` and ``mbist`` while the chains are unstitched, because
+``scan_in`` drives nothing and ``scan_out`` is tied low. Once the chains are stitched, the functional modes need a
+decision on these ports (a budget or a stated exception).
+
+Exceptions
+----------
+
+Every exception sits right below a comment that gives its reason. There is no clock group and no full false path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Exception
+     - Modes
+     - Reason
+   * - ``set_max_delay 1000 -ignore_clock_latency -from rst_n``, ``set_false_path -hold -from rst_n``
+     - all
+     - Asynchronous reset into the two-flop synchronizer on ``clk`` (and through the test-mode bypass). The input
+       delay of 0 against ``clk`` only anchors the paths. The bound keeps the first stage close to the pin and the
+       bypass skew below one core period.
+   * - ``set_max_delay 1000 -ignore_clock_latency -from presetn``, ``set_false_path -hold -from presetn``
+     - all
+     - Asynchronous reset into the two-flop synchronizer on ``pclk``, with the same bound.
+   * - ``set_max_delay 1000 -ignore_clock_latency`` from ``pclk`` to ``clk``, ``set_false_path -hold`` between them
+     - ``func``, ``mbist``
+     - APB request, address and write data into the core. See below.
+   * - ``set_max_delay 1000 -ignore_clock_latency`` from ``clk`` to ``pclk``, ``set_false_path -hold`` between them
+     - ``func``, ``mbist``
+     - Acknowledge and read data back to the APB side. See below.
+   * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
+     - all
+     - Mode selection, as above.
+
+The crossing bound follows from the handshake. The request rises in ``pclk`` with address and data already stable,
+passes two ``clk`` flops, and only then does the core sample address and data. Data launched with the request has at
+least one full core period before the first synchronizer stage can see the request, and another before the core
+samples it. A bound of one core period (1000 ps) therefore leaves a whole cycle of margin for metastability settling
+and keeps the skew between request and data below the synchronizer's delay. In the other direction the read data is
+held while the acknowledge crosses two ``pclk`` flops, which is 20 ns, so the same 1000 ps bound is far from binding
+and simply keeps the wires short.
+
+Flow and reporting notes
+------------------------
+
+- OpenSTA passes no clock edge through an ASAP7 ICG whose test enable is tied high, because the clock arc of the cell
+  carries a ``when`` condition. In shift mode every gated register would go untimed. The report sessions of the flow
+  (``flow/load_slow.tcl``) therefore read copies of the sequential Liberty files without that condition, which the
+  Makefile writes to ``build/flow/kit/``. The flow itself times only the functional mode, where the condition does no
+  harm.
+- The shift mode's functional and scan budgets have no ``[[timing.port]]`` entry in the sign-off configuration yet, so
+  ``signoff run --early`` fails its ``sdc`` check in that mode until entries for ``shift`` are added.

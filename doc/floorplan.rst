@@ -1,0 +1,241 @@
+Floorplan
+=========
+
+The block is a 3:2 rectangle with its long side south. The 16 run-store macros fill the north in two rows, level A
+against the north edge and level B below it, and the logic between and below them follows the data flow. Every wide
+bus enters and leaves through the south edge, so the logic that touches pins sits in the south band, and the lane
+logic that serves the macros sits in four channels between them. The two staging macros stand at the east end of the
+south band, above the dimension pins. The scripts in ``flow/`` derive every figure below from the netlist and find
+every object by query, so a new netlist gets a new floorplan without edits.
+
+Outline
+-------
+
+``flow/floorplan.tcl`` runs before the floorplan is initialized. It adds up the synthesized standard cells, counting
+each flop at the size of its scan twin (``SDFHx1`` is 1.35 um wide against 1.08 um for ``DFFHQNx1``), and the macros,
+and sizes the core so that they fill 52% of it with a width-to-height ratio of 1.5:
+
+- core area ``A = (cells + macros) / 0.52``
+- core width ``W = sqrt(1.5 A)``, rounded to 0.432 um (a common multiple of the 0.054 um site and the 0.048 um M5
+  pitch)
+- core height ``H = W / 1.5``, rounded to 2.16 um (a common multiple of the 0.27 um row and the 0.048 um M4 pitch)
+- a margin of 2.16 um between core and die on every side, so rows and tracks keep the same grid as the core origin
+
+The outline is never narrower than eight macros and four 30 um channels (253.8 um), nor lower than the two macro rows
+and the staging stack with 14 um of rows above and below it (181.4 um). The script widens it and says so when the
+netlist is too small for that, and the utilization check then fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity (netlist of the first placement run)
+     - Value
+   * - Standard cells, flops at scan size
+     - 226,738 cells, 35,098 um2
+   * - Macros (16 x 702.2 um2, 2 x 280.9 um2)
+     - 11,798 um2
+   * - Core, width x height
+     - 367.632 x 244.080 um (ratio 1.506)
+   * - Die
+     - 371.952 x 248.400 um
+   * - Starting utilization
+     - 52.3%
+
+Macro rows and channels
+-----------------------
+
+All signal pins of ``fakeram_256x64`` (16.72 x 42.0 um) are on its west edge on M4, so each row runs as four pairs
+around four channels. A macro in ``MY`` has its pins on the east, one in ``R0`` on the west, and the pairs abut back to
+back, so every pin faces a channel and no sliver of rows lies between two macro backs. The macros at the west and east
+ends are flush with the core edge, and level A is flush with the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Channel
+     - West side (``MY``)
+     - East side (``R0``)
+     - Logic in the channel
+   * - 0
+     - ``g_ram_a[0]``, ``g_ram_b[0]``
+     - ``g_ram_a[1]``, ``g_ram_b[4]``
+     - lane 0 merge, four macro interfaces
+   * - 1
+     - ``g_ram_a[2]``, ``g_ram_b[1]``
+     - ``g_ram_a[3]``, ``g_ram_b[5]``
+     - lane 1 merge, four macro interfaces
+   * - 2
+     - ``g_ram_a[4]``, ``g_ram_b[2]``
+     - ``g_ram_a[5]``, ``g_ram_b[6]``
+     - lane 2 merge, four macro interfaces
+   * - 3
+     - ``g_ram_a[6]``, ``g_ram_b[3]``
+     - ``g_ram_a[7]``, ``g_ram_b[7]``
+     - lane 3 merge, four macro interfaces
+
+Level-A banks ``2c`` and ``2c+1`` belong to lane ``c``, and level-B bank ``c`` of both sets (``g_ram_b[c]`` of set 0
+and ``g_ram_b[4+c]`` of set 1) belongs to channel ``c``.
+
+The channels take all the width that the macros leave, ``(W - 8 x 16.72) / 4``, which is 58.47 um for this netlist.
+What a channel must hold comes from the hierarchical synthesis of the same RTL (``make synth-units``), per lane:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Content of one channel
+     - Area, um2
+   * - Segment buffer
+     - 1,678
+   * - Head array
+     - 507
+   * - Read forecast
+     - 241
+   * - Lane control
+     - 216
+   * - Four macro interfaces (collar, test multiplexer, read register)
+     - 173
+   * - Sum, flops at scan size (about 7% more)
+     - about 3,030
+
+At 60% density that is 5,050 um2, or 60 um over the 84 um height of the two rows. The 58.5 um channel, less 1.08 um of
+halo on each side, offers 4,730 um2 of rows, so the channels start at about 64%, slightly over the aim. The serial
+merge stages of formation (1,586 um2 per lane) are left to the south band under their channel, where the density is
+far lower (below).
+
+The two ``fakeregfile_128x64`` staging macros (8.36 x 33.6 um) stand one above the other, flush with the east edge, in
+``R0`` so that their pins face west toward the dimension input and the join. The stack sits midway up the south band
+on the 2.16 um grid (45.36 um of rows below it and 47.52 um above with this outline), and the script stops if either
+gap falls under 14 um, so the rows beside it are never too short for a tap.
+
+Placement runs with ``place_macro``, which puts each macro on the manufacturing grid and on the track grid, and then
+marks it ``FIRM``. Macro origins fall on multiples of 0.048 um in y, so the M4 pins lie on M4 tracks.
+
+Halos, rows and taps
+--------------------
+
+- Rows are cut 1.08 um around every macro (``MACRO_ROWS_HALO_X`` and ``_Y``), which keeps standard cells clear of
+  the macro pins and obstructions. ``scripts/check_floorplan.tcl`` checks that no placed cell other than a tap comes
+  within that halo.
+- ``TAPCELL_ASAP7_75t_L`` is placed at both ends of every row and every 25 um along it (the platform's script). The
+  kit's limit, which sign-off checks, is 30 um from any cell to a tap along both wells.
+- By construction no row segment beside a macro is shorter than 14 um: the channels are far wider, the staging stack
+  keeps 14 um on both sides, and macros abut wherever they meet.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 14 26
+
+   * - Edge
+     - Order
+     - Layer
+     - Pitch (this outline)
+   * - South
+     - west to east: ``res_data[0..255]``, ``res_valid``, ``res_ready``, ``res_last``, ``probe_data[0..255]``,
+       ``probe_valid``, ``probe_ready``, ``probe_last``, ``dim_data[0..127]``, ``dim_valid``, ``dim_ready``,
+       ``dim_last``
+     - M5
+     - 649 pins over ``W - 2`` um, 0.564 um
+   * - West
+     - north to south, starting 2 um below level B: APB (``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``,
+       ``prdata``, ``pready``, ``pslverr``), ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``test_mode``, ``scan_en``,
+       ``scan_in[0..15]``, ``scan_out[0..15]``
+     - M4
+     - 119 pins, 1.32 um
+
+``flow/pins.tcl`` builds both lists from the ports by query, places each pin on a track of its layer, and stops if any
+port is left without a position. The north and east edges carry no pins. No signal pin is above M7.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 15 15 15 15
+
+   * - Layer
+     - Use
+     - Width, um
+     - Spacing, um
+     - Pitch, um
+     - Offset, um
+   * - M1, M2
+     - rails on the rows
+     - 0.018
+     -
+     - 0.54 (pair)
+     -
+   * - M5
+     - vertical straps, over the macros too
+     - 0.120
+     - 0.072
+     - 4.32
+     - 1.08
+   * - M6
+     - horizontal straps
+     - 0.288
+     - 0.096
+     - 4.32
+     - 1.08
+   * - M7
+     - vertical straps, block supply pins
+     - 0.544
+     - 0.544
+     - 10.8
+     - 2.7
+
+The macros block M1 to M4 only, and their ``VDD`` and ``VSS`` pins are M4 stripes across the whole macro, so the core
+M5 straps run over them and a macro grid adds only the M4 to M5 vias. Vias between M6 and M7 use a cut pitch of
+0.08 um, because the default array puts cuts 34 nm apart and the rules ask for 45 nm. Nothing of the block is drawn on
+M8 or M9, which belong to the chip grid, and the M7 straps are where the chip's M8 straps land. Static IR drop has not
+been analyzed yet.
+
+Routing layers
+--------------
+
+Signals route on M2 to M7 (``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER``) and clocks on M4 to M7. Clock wires are
+estimated with M5 resistance and capacitance (``flow/rc.tcl``).
+
+Scan flops
+----------
+
+Right after the floorplan, ``flow/scan_swap.tcl`` replaces every ``DFFHQN`` and ``DFFLQN`` by the ``SDFH`` or ``SDFL``
+of the same drive and Vt. Both kinds have only a ``QN`` output, so the logic is unchanged. ``SE`` goes to the
+``scan_en`` port net and ``SI`` to ``VSS``, which the timer reads as a constant 0, until the chains are stitched. The
+script lists any sequential cell without a scan twin. Synthesis never uses ``DFFHQx4``, which has none.
+
+Checks
+------
+
+``make check-floorplan`` (``scripts/check_floorplan.tcl``) holds the floorplan and placed databases and the flow
+settings to these rules, and fails on any miss:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Rule
+   * - Starting utilization
+     - cells (no taps) and macros over the core in the floorplan database, 52% within 1.0 point
+   * - Aspect
+     - core width over height 1.5 within 0.01
+   * - Orientation
+     - level A ``MY`` for even banks and ``R0`` for odd ones, against the north edge; level B ``MY`` for banks 0 to 3
+       and ``R0`` for 4 to 7; staging ``R0``
+   * - Channels
+     - no macro within 20 um in front of any run-store macro's pins, and no pins against the core edge
+   * - Keep-outs
+     - no placed cell other than a tap within 1.08 um of a macro
+   * - Pins
+     - the south list on the south edge in order, the west list on the west edge below the macro rows, all on M4 to
+       M7
+   * - Layers
+     - ``MIN_ROUTING_LAYER = M2`` and ``MAX_ROUTING_LAYER = M7`` in ``flow/config.mk``, no shape or pin on M8 or M9
+   * - Scan flops
+     - no plain flop left, and every scan flop's ``SE`` reaches ``scan_en`` through buffers only

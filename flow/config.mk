@@ -1,0 +1,79 @@
+export DESIGN_NAME     = gju
+export DESIGN_NICKNAME = gju
+export PLATFORM        = asap7
+
+PROJECT_FLOW = flow
+KIT_PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+# SOURCES
+# The RTL list belongs to design.json. A run on another netlist source passes
+# VERILOG_FILES on the command line.
+export VERILOG_FILES ?= $(shell python3 $(PROJECT_FLOW)/design_files.py design.json)
+export SDC_FILE       = $(PROJECT_FLOW)/gju.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# MACROS
+MACRO_MASTERS = fakeram_256x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_MASTERS),$(KIT_PLATFORM)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_MASTERS),$(KIT_PLATFORM)/lib/NLDM/$(m).lib)
+
+# CORNERS
+# Synthesis maps at the slow corner. Placement and repair see both corners; the
+# macros have one typical view, which stands in at both.
+export CORNER  = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# LVT comes first, so flops and clock buffers are LVT. DFFHQx4 has no scan
+# twin, and the platform resets DONT_USE_CELLS, so the root Makefile adds it on
+# the command line.
+export ASAP7_USE_VT       = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_FLOW)/synth_bind.tcl
+
+# REPORTS
+# The flow's own metrics take about eight minutes a stage at this size, and the
+# project's reports cover what is needed.
+export SKIP_REPORT_METRICS = 1
+
+# PARASITICS
+export LAYER_PARASITICS_FILE = $(PROJECT_FLOW)/rc.tcl
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL  = $(PROJECT_FLOW)/floorplan.tcl
+export FOOTPRINT_TCL      = $(PROJECT_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/scan_swap.tcl
+export FLOOR_UTILIZATION  = 0.52
+export FLOOR_ASPECT       = 1.5
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# MACRO PLACEMENT
+# The macro placer still reads a halo, although it finds every macro fixed.
+export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+# POWER GRID
+export PDN_TCL = $(PROJECT_FLOW)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_FLOW)/place.tcl
+export POST_RESIZE_TCL        = $(PROJECT_FLOW)/place.tcl
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_FLOW)/place.tcl
+
+# The flow does not list hook scripts as prerequisites of their stages.
+FLOW_RESULTS = $(WORK_HOME)/results/asap7/gju/$(or $(FLOW_VARIANT),base)
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(PROJECT_FLOW)/floorplan.tcl $(PROJECT_FLOW)/pins.tcl \
+  $(PROJECT_FLOW)/scan_swap.tcl $(PROJECT_FLOW)/rc.tcl $(PROJECT_FLOW)/gju.sdc $(wildcard constraints/*.sdc)
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(PROJECT_FLOW)/place.tcl
+$(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil: $(PROJECT_FLOW)/synth_bind.tcl $(PROJECT_FLOW)/gju_icg_asap7.v

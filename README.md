@@ -1,0 +1,60 @@
+# Archerfish-GJU
+
+Archerfish-GJU (`gju`) is the sort-merge groupjoin unit of an analytics accelerator, one per memory channel. It sorts
+probe rows into runs of 1,024 rows, joins each run against a sorted dimension table, and returns count, 64-bit sum,
+minimum and maximum of the probe values for every matched key. It is one flat ASAP7 block at 1.0 GHz with 16
+single-port run-store SRAMs, two 1R1W staging SRAMs, memory BIST and scan flops, built with two sort lanes.
+
+![Placed block, two lanes](runs/gju_place.png)
+
+The block is **not signed off**. The RTL passes its testbench, and the flow reaches detailed placement, where the
+slow-corner setup slack is still 243 ps short of the 1.0 ns clock. Clock tree, routing, GDS and a whole `signoff`
+run have not been done.
+
+## Targets and results
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | placed WNS -242.6 ps, 4,119 failing endpoints (not met) | `runs/place-lanes2.rst`, commit `4e5183d` |
+| Hold, 8 ps uncertainty | SS and FF | SS placed, ideal clocks: +13.6 ps; FF not yet timed | `runs/place-lanes2.rst` |
+| Throughput, cycles per run times lanes | at most 1,024 | 511.94 x 2 = 1,023.9 | bench `+test=workload`, commit `f6f5bc4` |
+| Latency, level-B read address to result port | at most 10 cycles | 4 + 4 = 8 cycles by the cycle models and unit benches, not checked at the ports | `doc/merge_levels.rst`, `doc/join.rst` |
+| Outline | 3:2, long side south, 52% | 308.0 x 205.2 um, aspect 1.501, 52.0% | `runs/place-lanes2.rst` |
+| SLVT share | at most 25% of cells | 20.9% after synthesis | `runs/place-lanes2.rst` |
+| MBIST, March C- on 18 macros | within 20,000 cycles, fail per macro over APB | 2,565 cycles, all 18 pass | bench `+test=bist` |
+| Scan | 16 chains within two flops | scan flops placed, chains not stitched | |
+| Static IR drop | at most 2.5% per rail | not measured | |
+| Signal layers | M1 to M7 | placement only, no routing yet | |
+| Cells | about 48,000 placed (estimate) | 125,961 after synthesis | `runs/lanes.rst` |
+
+## Status
+
+Closed: the specification and review table (`doc/`), the reference and cycle models (`model/`), the full RTL at two
+lanes with its unit benches, the top-level testbench (11 runs, all passing), constraints for the three modes, and the
+flow through placement on the designed floorplan.
+
+Open, each with its reason in `signoff/pending`: placed timing (the lane head array, the level-B bypass and two port
+paths are being restructured), the mutant score, the clock tree, scan stitching, routing, GDS and every layout,
+timing and deck check of `signoff`, the port-level latency check, and the gap between the synthesized size and the
+48,000-cell estimate. The block is flat, so flat timing across a hierarchy does not apply.
+
+## Building
+
+The project needs the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME`, `$PDK_ROOT`), Yosys, OpenROAD,
+Verilator, Icarus Verilog, KLayout and the `signoff` command, which is the project's sign-off.
+
+    .ci/run                      # the continuous-integration checks
+    make place                   # synthesis, floorplan and placement in build/flow
+    make unit                    # unit benches
+    signoff run signoff/gju.toml --only lock,design,bench --out build/signoff/function
+
+`build/` may be a link to a cache folder; every result is rebuilt from the committed files.
+
+## Repository
+
+- `rtl/` the design, one module per file; `models/` behavioural SRAM models, good and faulty.
+- `tb/` the testbenches; `model/` the reference model and the cycle models; `tests/cases/` generated test input.
+- `constraints/` one SDC per mode; `flow/` flow settings and Tcl; `scripts/` the floorplan check.
+- `signoff/` the sign-off configuration, the locked limits and the pending list.
+- `doc/` the specification, interface, floorplan, constraints, design review and integration notes.
+- `runs/` the table of runs and their records.
