@@ -21,36 +21,37 @@ with the fix now in the specification and the test or run that covers it. Bench 
      - serious
      - One shared prefetch buffer per lane and one at level B, sized by the cycle model of the bank schedule.
      - Cycle models ``model/lane_schedule.py`` and ``model/level_b_schedule.py`` (ascending, descending, single-key,
-       random). Bank assertions in ``gju_lane`` and ``gju_level_b``. ``run_cycles`` of the sorted runs.
+       random). Bank assertions in ``gju_lane`` and ``gju_level_b``. Periods of ``+test=patterns`` (ascending, descending,
+       single key).
    * - 2
      - Beat ``t`` goes to lane ``t mod 4``, so lane ``i`` finishes formation ``i`` cycles late. Level B needs the
        lanes in lockstep, so either a read and a write meet in one bank or every run stalls 3 cycles.
      - serious
      - Lane ``i``'s serializer output is delayed ``LANES - 1 - i`` cycles.
-     - Bank assertions and ``FIGURE run_cycles`` of the workload run.
+     - Bank assertions and ``FIGURE run_cycles`` of ``+test=workload``.
    * - 3
      - A join with two dimension heads retires a probe beat only every second cycle for interleaved keys (512 cycles
        a run) and takes 304 cycles for a dense foreign-key join.
      - serious
      - A four-row dimension window refilled two rows per cycle, all probe keys against all window keys, and the next
        beat's first key to retire beat and rows together.
-     - Bench join-pattern run (interleaved keys, dense foreign-key join, table above the run), each printing its
-       period. Cycle model ``model/join_schedule.py``.
+     - ``+test=patterns`` (interleaved keys, dense foreign-key join, table above the run), each printing its period.
+       Cycle model ``model/join_schedule.py``.
    * - 4
      - The throughput conditions failed at their own limits: a 512-row table above the run costs 384 to 512 cycles,
        and 256 records in the first 64 beats stall the join for about 190 cycles.
      - serious
      - Conditions stated over the merged key order and over windows of beats.
-     - The workload run, built to the conditions, and the join-pattern run outside them, checked against the
-       specification's formula.
+     - ``+test=workload``, built to the conditions, and ``+test=patterns`` outside them (tables of 40 and 512 rows
+       above the run), checked against the formula in ``join.rst``.
    * - 5
      - Latency reached 11 to 12 cycles, because each folded unit holds a row for a cycle and a segment waited for
        the next key to close.
      - serious
      - The holds are budgeted, read data is registered once at the leaf input, the record register drives the
        port, and the join's look-ahead closes segments a stage early.
-     - Latency budget in the specification. Bound of 6 cycles to the tree output checked in
-       ``model/level_b_schedule.py``. Port-level check still to be written (listed in ``signoff/pending``).
+     - Latency budget in the specification. Bound checked in ``model/level_b_schedule.py`` and the
+       unit benches. Port-level check still to be written (listed in ``signoff/pending``).
    * - 6
      - ``res_last`` on a run's last record would hold a record for up to 250 cycles until the run is known to end.
      - serious
@@ -61,7 +62,7 @@ with the fix now in the specification and the test or run that covers it. Bench 
      - serious
      - ``probe_last`` marks every run's end, and the sender restarts both streams at a run boundary after a core
        reset (integration notes).
-     - Bench core-reset run, with checked results afterwards and beats offered in the first cycle after the reset.
+     - ``+test=core_reset``, with checked results afterwards and beats offered in the first cycle after the reset.
    * - 8
      - The sizing rule picks two lanes, which can never meet a locked 256 cycles a run.
      - serious
@@ -84,12 +85,13 @@ with the fix now in the specification and the test or run that covers it. Bench 
      - Flushing a unit with a padding beat left extra rows in the stream or mis-sorted the next run.
      - minor
      - A unit drains by emitting its feedback register and marking it empty, and the next beat loads without output.
-     - Bench sorted-runs run with single-key runs and a stream that goes idle after its last run, exact row counts.
+     - ``+test=ordered``, with single-key runs and a stream that goes idle after its last run, exact row counts.
    * - 12
      - The BIST address aliased in the 128-word collars, so address 128 read word 0 and flagged a good macro.
      - minor
      - The staging collars skip every address with bit 7 set.
-     - Bench BIST run (all 18 pass). BIST fault simulation on the netlist (not yet written).
+     - ``+test=bist`` (all 18 pass) and the fault bench ``tb/gju_bist_fault_tb.sv`` on the RTL. Netlist fault
+       simulation not yet run.
    * - 13
      - The ready outputs had no locked budget, so an output delay of 0 on ``probe_ready`` would have passed.
      - minor
@@ -100,12 +102,12 @@ with the fix now in the specification and the test or run that covers it. Bench 
      - An empty table counted as an order error.
      - minor
      - Reserved keys are fillers and stay out of the order check.
-     - Bench framing run with empty and odd tables, ``ORDER_ERRORS`` read back.
+     - ``+test=errors`` with empty and odd tables, ``ORDER_ERRORS`` read back.
    * - 15
      - A sender that holds back a run until its table is accepted deadlocks once a table exceeds the staging FIFO.
      - minor
      - Neither sender may wait for the other stream.
-     - Bench random-stalls run, which drives both streams independently with long tables.
+     - ``+test=random``, which drives both streams independently with tables of up to 700 rows.
    * - 16
      - A ready output accepted a transfer at the reset edge.
      - minor
@@ -118,24 +120,24 @@ with the fix now in the specification and the test or run that covers it. Bench 
      - serious
      - A unit drains when its own inputs for the current run are exhausted and no next-run beat is already at its
        input, whatever waits in the memories.
-     - Bench lane-skew run with result stalls. Skew case in ``model/level_b_schedule.py``.
+     - ``+test=skew`` with results held. Skew case in ``model/level_b_schedule.py``.
    * - 18
      - Flops reset synchronously but the reset fell asynchronously, so a request flop and its address flops could
        see an APB reset one cycle apart and write 0 to register 0, and ``probe_ready`` fell at any phase.
      - serious
      - Both reset assertion and release pass a two-flop synchronizer in each domain. The synchronized reset resets the
        flops and gates the handshake outputs, which fall in the cycle in which the reset begins.
-     - Bench core-reset and APB-reset runs. ``crossings`` in sign-off.
+     - ``+test=core_reset`` and ``+test=apb_reset``. ``crossings`` in sign-off (not yet run).
    * - 19
      - Starting BIST with a table already staged overwrote it while the pointers still showed valid rows, and beats
        accepted during the test lost their writes.
      - serious
      - A BIST start is accepted only when the whole block, staging included, is empty, and refused otherwise.
        ``probe_ready`` and ``dim_ready`` are low from the accepted start to the end.
-     - Bench BIST run: a refused start with traffic inside, an accepted start when idle, ports closed throughout.
+     - ``+test=bist``: refused starts with traffic inside, an accepted start when idle, ports closed throughout.
    * - 20
      - A 257-beat run could be read as two runs, so every later run paired with the wrong table.
      - serious
      - A run closes after 256 beats, and further beats up to and including the next ``probe_last`` are discarded
        with one framing error, so one ``probe_last`` always ends one run.
-     - Bench framing run with an overlong run followed by runs whose results are checked.
+     - ``+test=errors`` with overlong runs followed by runs whose results are checked.
