@@ -142,7 +142,18 @@ Fault models
 
 ``models/faulty/`` holds a faulty variant of each behavioural macro model, with the same module name and ports. It
 behaves exactly as the good model except in the one instance whose hierarchical name ends in the string given by the
-plusarg ``+faulty_macro=NAME``. In that instance one cell is stuck.
+plusarg ``+faulty_macro=NAME``. In that instance one cell is stuck. A name that matches several instances (for
+example ``u_ram.u_macro``) makes each of them faulty. A faulty ``g_ram_a[n]`` must set bit ``n`` of ``BIST_FAIL``, a
+faulty ``g_ram_b[n]`` bit ``8 + n`` and a faulty ``g_stage[n]`` bit ``16 + n``.
+
+The stuck-at cells are found by the first elements of March C-, so these models leave the reads of the final r0
+element untested. Only a transition or coupling fault would show them.
+
+The fault bench ``tb/gju_bist_fault_tb.sv`` runs the whole block with these models (an extra bench of the sign-off
+configuration) in five runs: one faulty level-A macro, one faulty level-B macro, one faulty staging macro, all 18
+faulty, and none. Each checks the exact fail bits, the status, the cycle count, that a second start clears the result
+before the stuck cell is read again, and that a core reset clears it all. The run without a fault also sends traffic
+after the test.
 
 .. list-table:: Stuck cells
    :header-rows: 1
@@ -365,8 +376,8 @@ the fast round).
 
 Not covered here:
 
-- No netlist or gate-level simulation. The fault models are checked in RTL benches only, and the fault simulation of
-  the whole block is still to come.
+- No netlist or gate-level simulation. The fault simulation of the whole block runs on the RTL only, and the netlist
+  run is still to come.
 - The handshake is checked at one ``clk`` frequency. Its timing constraints (the maximum delay on the held buses) are
   stated above and not yet in the SDC.
 - The read-data register is clocked in every cycle, about 1,150 flops across the 18 wrappers. Gating it with the read

@@ -34,6 +34,29 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# SHIFT-MODE PORT BUDGETS
+# The functional interfaces keep their functional budgets against the 10 ns shift clock.
+[[timing.port]]
+name = ["probe_*", "res_ready"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "dim_*"
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["res_*", "probe_ready", "dim_ready"]
+modes = ["shift"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -53,3 +76,16 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that scan controls the resets"
+
+# BIST FAULT BENCH
+# The faulty macro models replace the good ones, and +faulty_macro picks the faulty instances by the end of their name.
+[[extra_bench]]
+top = "gju_bist_fault_tb"
+files = ["models/faulty/fakeram_256x64.v", "models/faulty/fakeregfile_128x64.v", "tb/gju_bist_fault_tb.sv"]
+
+[extra_bench.plusargs]
+level_a = "+faulty_macro=g_ram_a[5].u_ram.u_macro"
+level_b = "+faulty_macro=g_ram_b[6].u_ram.u_macro"
+staging = "+faulty_macro=g_stage[1].u_ram.u_macro"
+every_macro = "+faulty_macro=u_ram.u_macro"
+no_fault = ""

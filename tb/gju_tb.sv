@@ -1555,6 +1555,56 @@ module gju_tb;
     measure_pattern(name, first, 6, 3, period);
   endtask
 
+  // Lane merge read order. Beat t goes to lane t mod LANES and every 32 rows of a lane form a segment. The other
+  // segments jump far up after their head and fill the row store with rows read ahead, so once a helper segment
+  // runs out below the two under test, the lower of them must be read next or the store fills before its rows come.
+  function automatic bit [31:0] read_order_key(input int lane, input int segment, input int row, input int lower,
+                                               input int upper, input int helper);
+    if (segment == helper)
+      return 32'h1000 + 64 * lane + row;
+    if (segment == lower)
+      return 32'h2000 + 64 * lane + row;
+    if (segment == upper)
+      return 32'h3000 + 64 * lane + row;
+    if (row == 0)
+      return 64 * lane + segment;
+    return 32'h10000 + 256 * segment + 64 * lane + row;
+  endfunction
+
+  task automatic read_order_run(input bit [31:0] base, input int lower, input int upper);
+    int segments;
+    int helper;
+    int index;
+    segments = RUN_ROWS / lanes / 32;
+    helper = (lower == segments - 1 || upper == segments - 1) ? segments - 2 : segments - 1;
+    build_count = 0;
+    for (int beat = 0; beat < RUN_BEATS; beat++)
+      for (int row = 0; row < 4; row++) begin
+        index = 4 * (beat / lanes) + row;
+        add_row(base + read_order_key(beat % lanes, index / 32, index % 32, lower, upper, helper),
+                random_value(STIMULUS_STREAM));
+      end
+  endtask
+
+  task automatic read_order_pattern(input string name, input bit zero_above);
+    int first;
+    int runs;
+    first = trailers_received;
+    runs = RUN_ROWS / lanes / 32 - 1;
+    restart_conditions();
+    for (int segment = 1; segment <= runs; segment++) begin
+      if (zero_above)
+        read_order_run(32'h0100_0000 * segment, segment, 0);
+      else
+        read_order_run(32'h0100_0000 * segment, 0, segment);
+      table_from_run();
+      require_conditions(name);
+      queue_run();
+      queue_table();
+    end
+    measure_pattern(name, first, runs, runs - 2, period);
+  endtask
+
   task automatic test_patterns();
     int first;
 
@@ -1605,6 +1655,10 @@ module gju_tb;
     table_above_pattern("table_above_4", 4);
     table_above_pattern("table_above_40", 40);
     table_above_pattern("table_above_512", 512);
+
+    // Lane merge read order: segment 0 below, then above, each other segment
+    read_order_pattern("read_order_below", 1'b0);
+    read_order_pattern("read_order_above", 1'b1);
 
     // All 256 keys four times: 257 result beats a run, one cycle lost per run once the record queue is full
     first = trailers_received;
