@@ -18,7 +18,7 @@ run have not been done.
 | Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | placed WNS -242.6 ps, 4,119 failing endpoints (not met) | `runs/place-lanes2.rst`, commit `4e5183d` |
 | Hold, 8 ps uncertainty | SS and FF | SS placed, ideal clocks: +13.6 ps; FF not yet timed | `runs/place-lanes2.rst` |
 | Throughput, cycles per run times lanes | at most 1,024 | 511.94 x 2 = 1,023.9 | bench `+test=workload`, commit `f6f5bc4` |
-| Latency, level-B read address to result port | at most 10 cycles | 4 + 4 = 8 cycles by the cycle models and unit benches, not checked at the ports | `doc/merge_levels.rst`, `doc/join.rst` |
+| Latency, level-B read address to result port | at most 10 cycles | at most 5 + 4 = 9 cycles by the cycle models and unit benches, not checked at the ports | `doc/merge_levels.rst`, `doc/join.rst` |
 | Outline | 3:2, long side south, 52% | 308.0 x 205.2 um, aspect 1.501, 52.0% | `runs/place-lanes2.rst` |
 | SLVT share | at most 25% of cells | 20.9% after synthesis | `runs/place-lanes2.rst` |
 | MBIST, March C- on 18 macros | within 20,000 cycles, fail per macro over APB | 2,565 cycles, all 18 pass | bench `+test=bist` |
@@ -34,7 +34,7 @@ lanes with its unit benches, the top-level testbench (11 runs, all passing), con
 flow through placement on the designed floorplan.
 
 Open, each with its reason in `signoff/pending`: placed timing (the lane head array, the level-B bypass and two port
-paths are being restructured), the mutant score, the clock tree, scan stitching, routing, GDS and every layout,
+paths have been restructured since that run and are being placed again), the clock tree, scan stitching, routing, GDS and every layout,
 timing and deck check of `signoff`, the port-level latency check, and the gap between the synthesized size and the
 48,000-cell estimate. The block is flat, so flat timing across a hierarchy does not apply.
 
