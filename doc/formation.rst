@@ -201,8 +201,8 @@ Lane merge
 
 Every row read from the level-A bank stays in a slot of the row store until it leaves. The rows of a segment form a
 queue in read order. Its first row is named by the segment's HEAD register, its second by NEXT, and the rest are
-chained through a link per slot. The head array holds the run order, key and segment of every valid HEAD, sorted, and
-its first entry is the row that leaves next. The read side chooses one segment to read in every cycle by forecasting.
+chained through a link per slot. The head array holds the run order, key, segment and slot of every valid HEAD,
+sorted, together with the rank of the segment's NEXT, and its first entry is the row that leaves next. The read side chooses one segment to read in every cycle by forecasting.
 
 A segment's queue runs across runs. Behind the 32 rows of segment ``s`` of run ``r`` come the rows of segment ``s``
 of run ``r + 1``. The run order of a row is its run parity XOR the parity of the run being popped, so rows of the
@@ -220,17 +220,17 @@ the run after next can be read only once the next run has been read in full, and
      - 66 + 6 + 1
      - Row with its last-of-segment flag and run parity, link to the next slot of its segment, free bit.
    * - HEAD, per segment
-     - 1 + 6
-     - Valid, slot of the segment's first row.
+     - 1
+     - Valid.
    * - NEXT, per segment
-     - 1 + 6 + 33
-     - Valid, slot of the second row, its parity and key.
+     - 1 + 6
+     - Valid, slot of the second row.
    * - List, per segment
      - 1 + 6 + 6
      - Empty, first and last slot of the rows behind NEXT.
    * - Head array entry, ``S``
-     - 1 + 33 + 3
-     - Valid, parity and key, segment.
+     - 1 + 33 + 3 + 6 + 34
+     - Valid, parity and key, segment, HEAD slot, and NEXT's valid bit, parity and key.
    * - Forecast, per segment
      - 1 + 32 + 6
      - Known, last key read back, read pointer. Plus one order bit per pair of segments.
@@ -267,14 +267,21 @@ where the slot is linked in:
    * - Otherwise
      - Last listed row
 
-Leaving. The head array's first entry names segment ``s0`` from a register. When the pop rule below holds, the row
-in ``s0``'s HEAD slot goes to the output queue through the ``C``-to-1 store read and its slot is freed. NEXT moves up
-to HEAD, its key enters the head array, and NEXT is refilled from the first listed row (a ``S``-to-1 pointer select
-and a ``C``-to-1 read of 33 bits) or from a row landing for ``s0`` in the same cycle.
+Leaving. The head array's first entry names segment ``s0`` and its HEAD slot from registers. When the pop rule below
+holds, the row in that slot goes to the output queue through the ``C``-to-1 store read and the slot is freed. NEXT moves up
+to HEAD and its key, read from the first entry, enters the head array. NEXT is refilled from the first listed row (a
+``S``-to-1 pointer select and a ``C``-to-1 read of 33 bits) or from a row landing for ``s0`` in the same cycle. The
+new entry takes the old NEXT slot (an ``S``-to-1 select) as its HEAD slot and the refilled row's rank as its NEXT
+rank.
 
 Head array. Each entry is compared with both new keys, and the two new keys with each other, all in one level. Every
 entry then takes its own value, the value of the entry one or two places ahead or one place behind, or one of the
 new keys. A new key goes behind the entries of equal rank, and NEXT's key goes ahead of a landing key of equal rank.
+A row that lands in the empty NEXT of a segment whose HEAD stays writes its rank into that segment's entry, found by
+a segment compare in every entry, before the entries move. An entry inserted from a landing HEAD takes the landing
+slot and has no NEXT. A rank refilled from the list is held in a register and written into its entry the same way
+one cycle later, and until then the first entry reads it through a bypass, so a segment can leave in back-to-back
+cycles.
 
 The array takes two keys in one cycle: the key from NEXT of the segment that leaves, and the key of a row that lands
 in an empty HEAD. The plan had only the first. The second is common at full rate. A segment whose rows of the
@@ -332,13 +339,47 @@ level-B writer stops popping, the queue and then the store fill, reads stop, the
 writer finds its next parity still full and stalls, the serial merge stages fill to ``b + 1`` rows, ``in_ready``
 falls and the input stalls. Nothing is dropped, and every stage resumes when pops resume.
 
-Timing. The loop that must close in one cycle runs from the head array's first entry through the ``S``-to-1 NEXT
-key select (3 levels at four lanes, 4 at two), one 33-bit compare (about 7) and the entry select (about 4) back into
-the array. The refill runs from the same register through the ``S``-to-1 list pointer select, a slot decode and the
-``C``-to-1 read (about 10) into NEXT. The pop decision takes one 32-bit equality compare (about 5), an AND over the
-segments and the queue state, and then fans out to the clock-gate enables of the store and the array update. These
-are estimates of gate levels against the budget of about 20. We have not timed them, because a netlist mapped
-without buffering gives no useful delays.
+Timing. The paths that start at the first entry start from its own registers, with no select by segment in front:
+
+- the head array loop runs from entry 0's NEXT key (through the list bypass, about 4 levels) through one 33-bit
+  compare against every entry (about 7), the place logic (about 4) and a fanout of about 17 into the entries;
+- the store read runs from entry 0's HEAD slot through the slot decode and the ``C``-to-1 read (about 8) into the
+  output queue and the done bits;
+- the landing key leaves the wrapper register through an AND-OR bank select whose one-hot enables are registered a
+  cycle ahead, and then meets the same compare and place logic;
+- the refill runs from entry 0's segment through the ``S``-to-1 list pointer select, a slot decode and the
+  ``C``-to-1 read (about 10) and ends in the held list rank;
+- the pop decision takes one 32-bit equality compare (about 5), an AND over the segments and the queue state, and
+  fans out to the clock-gate enables of the store and the array update.
+
+The first placement at two lanes had the select by segment inside the loop and in front of the store read. The
+figures below come from that placed database at the slow corner. The figures after the change are estimates, taken
+by removing the delay of the select from the same paths, not from a new placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Path, ``L = 2``
+     - Slack placed, ps
+     - Slack estimated, ps
+   * - Head array loop
+     - -242.6
+     - about +100
+   * - Store read into the output queue
+     - -197.4
+     - about +150
+   * - Refill into NEXT rank
+     - -172.8
+     - about -100
+   * - Landing key into the head array
+     - -110.6
+     - -49.7
+
+The refill is the longest path left in the lane. It can be cut by keeping the rank of the linked row beside every
+slot's link, so that the refill reads it from NEXT's slot held in entry 0 rather than through the list select, at
+the cost of 33 flip-flops per slot. Moving the NEXT rank and HEAD slot into the entries adds 41 flip-flops per entry
+at two lanes and removes 40 per segment, and the held list rank adds 38 per lane.
 
 Cycle model
 -----------
@@ -349,7 +390,7 @@ with a common pop. It checks that every lane's output is its input in key order,
 write in one cycle, that each run is written and read in exactly ``R`` consecutive cycles with the read phase right
 after the write phase, and that at full rate the output has no bubble and the period is ``R``. It also checks that
 the tie rule agrees with the direct test of the last key read back against the first key, and that the head array
-holds exactly the valid HEADs. For every full-rate pattern it searches the smallest start lead (with the store sized
+holds exactly the valid HEADs, each with its HEAD slot and the rank of its NEXT as the segment registers have them. For every full-rate pattern it searches the smallest start lead (with the store sized
 ``C = D + W`` from it) and the smallest store at the built lead that still run without a bubble. Each steady case
 runs four runs back to back, the mixed case seven different runs. ``--start`` and ``--slots`` run every case with
 another size, and the model then fails (with 36 slots at four lanes, every full-rate case stretches its read phase).
@@ -454,8 +495,8 @@ The unit benches in ``tb/unit`` run from ``tb/unit/run.sh`` at four lanes and ar
        pause between runs, pops at 60%, two pop stops (one over tied keys and reverse ranges) and input gaps: every run
        leaves as its input in key order, and at full rate with no bubble, a period of ``R`` and write and read phases
        of exactly ``R`` consecutive cycles, the read phase right after the write phase. With the pause, each run must
-       leave before the next is sent. The assertions in the lane (bank conflict, head array overflow and order, slot
-       use, run end) must stay silent.
+       leave before the next is sent. The assertions in the lane (bank conflict, head array overflow and order, NEXT
+       valid in the first entry against the segment, slot use, run end) must stay silent.
 
 At four lanes the lane bench measures the first segment write 32 cycles after the first row, the first read 288 cycles
 and the first output row 324 cycles after it, which the cycle model matches. With two lanes the figures are 32, 544

@@ -251,7 +251,7 @@ class Lane:
         self.next = [None] * segments           # slot of its second row
         self.lists = [deque() for _ in range(segments)]
 
-        # head array of (parity, key, segment), sorted by (run order, key)
+        # head array of (parity, key, segment, NEXT rank or None, HEAD slot), sorted by (run order, key)
         self.array = []
         self.done = [False] * segments
         self.left = [False] * segments          # a row of the segment has left in this run, for the check
@@ -379,7 +379,7 @@ class Lane:
         popped = None
         if self.pop_decision:
             popped = self.array[0][2]
-            parity, row, popped_last = self.store[self.head[popped]]
+            parity, row, popped_last = self.store[self.array[0][4]]
             if parity != self.pop_parity:
                 raise AssertionError("row of the next run leaves first")
             self.queue.append(row)
@@ -392,12 +392,19 @@ class Lane:
         following = list(self.next)
         insert_next = None
         insert_landing = None
+        fill = None
+        landing_next = None
         if popped is not None:
-            self.free[self.head[popped]] = True
+            self.free[self.array[0][4]] = True
             head[popped] = self.next[popped]
-            if self.next[popped] is not None:
-                insert_next = self.store[self.next[popped]]
-                following[popped] = self.lists[popped].popleft() if self.lists[popped] else None
+            if self.array[0][3] is not None:
+                parity, key = self.array[0][3]
+                insert_next = (parity, key)
+                if self.lists[popped]:
+                    following[popped] = self.lists[popped].popleft()
+                    fill = self.store[following[popped]]
+                else:
+                    following[popped] = None
         if landing is not None:
             segment, last_row, parity, slot = landing
             bank, data = landing_data
@@ -411,11 +418,13 @@ class Lane:
                     self.lists[segment].append(slot)
                 else:
                     following[segment] = slot
+                    fill = value
             elif self.head[segment] is None:
                 head[segment] = slot
                 insert_landing = value
             elif self.next[segment] is None:
                 following[segment] = slot
+                landing_next = value
             else:
                 self.lists[segment].append(slot)
 
@@ -428,17 +437,29 @@ class Lane:
         self.head = head
         self.next = following
 
-        # HEAD ARRAY: remove the minimum, insert the new HEAD keys
+        # HEAD ARRAY: remove the minimum, insert the new HEAD keys. Every entry also holds the rank
+        # of its segment's NEXT, so that the key moving up is read from entry 0.
         entries = self.array[1:] if popped is not None else list(self.array)
+        if landing_next is not None:
+            entries = [e[:3] + ((landing_next[0], key_of(landing_next[1])),) + e[4:] if e[2] == landing[0] else e
+                       for e in entries]
         if insert_next is not None:
-            self.insert(entries, (insert_next[0], key_of(insert_next[1]), popped))
+            rank = None if fill is None else (fill[0], key_of(fill[1]))
+            self.insert(entries, insert_next + (popped, rank, registered_next[popped]))
         if insert_landing is not None:
-            self.insert(entries, (insert_landing[0], key_of(insert_landing[1]), landing[0]))
+            self.insert(entries, (insert_landing[0], key_of(insert_landing[1]), landing[0], None, landing[3]))
         if insert_next is not None and insert_landing is not None:
             self.double_inserts += 1
         self.array = entries
         if sorted(e[2] for e in self.array) != [s for s in range(g.segments) if self.head[s] is not None]:
             raise AssertionError("head array out of step with the HEAD registers")
+        for entry in self.array:
+            slot = self.next[entry[2]]
+            held = None if slot is None else (self.store[slot][0], key_of(self.store[slot][1]))
+            if entry[3] != held:
+                raise AssertionError("head array NEXT out of step with the NEXT registers")
+            if entry[4] != self.head[entry[2]]:
+                raise AssertionError("head array HEAD slot out of step with the HEAD registers")
 
         # POP COUNT AND TIE FLAGS
         if popped is not None:

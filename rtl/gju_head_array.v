@@ -1,27 +1,35 @@
 // Segment heads of the lane merge, kept sorted by (run order, key), one entry per valid HEAD.
 module gju_head_array #(
   parameter SEGMENTS = 8,
-  parameter SEGMENT_BITS = 3
+  parameter SEGMENT_BITS = 3,
+  parameter SLOT_BITS = 6
 ) (
   input                     clk,
   input                     rst,
   input                     pop_parity,
   input                     remove,
   input                     insert_next,
-  input                     next_parity,
-  input  [31:0]             next_key,
-  input  [SEGMENT_BITS-1:0] next_segment,
+  input  [SLOT_BITS-1:0]    next_slot,
+  input                     list_valid,
+  input  [32:0]             list_rank,
+  input                     landing,
+  input                     landing_next,
   input                     insert_landing,
   input                     landing_parity,
   input  [31:0]             landing_key,
   input  [SEGMENT_BITS-1:0] landing_segment,
+  input  [SLOT_BITS-1:0]    landing_slot,
   output                    first_valid,
   output                    first_parity,
   output [31:0]             first_key,
-  output [SEGMENT_BITS-1:0] first_segment
+  output [SEGMENT_BITS-1:0] first_segment,
+  output [SLOT_BITS-1:0]    first_slot,
+  output                    first_next_valid
 );
 
-  localparam WIDTH = 33 + SEGMENT_BITS;   // parity, key, segment
+  localparam RANK_WIDTH = 33 + SEGMENT_BITS;  // parity, key, segment
+  localparam OWN_WIDTH = SLOT_BITS + RANK_WIDTH;
+  localparam WIDTH = 34 + OWN_WIDTH;          // NEXT valid, parity and key, HEAD slot, own rank
 
   // Entries are padded by two empty ones on each side.
   wire [SEGMENTS+3:0]           valids;
@@ -29,22 +37,52 @@ module gju_head_array #(
   wire [SEGMENTS-1:0]           next_ahead;
   wire [SEGMENTS-1:0]           landing_ahead;
 
-  wire [WIDTH-1:0] next_field = {next_parity, next_key, next_segment};
-  wire [WIDTH-1:0] landing_field = {landing_parity, landing_key, landing_segment};
+  // Entry 0 holds the popped segment's HEAD slot and NEXT rank, so that the store read and the
+  // compares start from registers. When NEXT moves up, the segment's NEXT is refilled from its
+  // list or from a row landing for it.
+  wire [SEGMENT_BITS-1:0] popped_segment = fields[2*WIDTH +: SEGMENT_BITS];
+
+  // A rank refilled from the list comes from a long store read, so it is registered and written
+  // into its entry in the next cycle. Entry 0 takes it through a bypass until then.
+  reg                    list_pending;
+  reg [SEGMENT_BITS-1:0] list_segment;
+  reg [32:0]             list_held;
+
+  wire        bypass = list_pending & (list_segment == popped_segment);
+  wire        next_parity = bypass ? list_held[32] : fields[2*WIDTH+OWN_WIDTH+32];
+  wire [31:0] next_key = bypass ? list_held[31:0] : fields[2*WIDTH+OWN_WIDTH +: 32];
+  wire        fill_landing = landing & (landing_segment == popped_segment);
+  wire        fill_valid = list_valid | fill_landing;
+
+  always @(posedge clk) begin
+    if (rst)
+      list_pending <= 1'b0;
+    else
+      list_pending <= insert_next & list_valid;
+  end
+
+  always @(posedge clk) begin
+    list_segment <= popped_segment;
+    list_held <= list_rank;
+  end
+
+  wire [WIDTH-1:0] next_field = {fill_valid, landing_parity, landing_key, next_slot, next_parity, next_key, popped_segment};
+  wire [WIDTH-1:0] landing_field = {1'b0, 33'd0, landing_slot, landing_parity, landing_key, landing_segment};
   wire [32:0]      next_rank = {next_parity ^ pop_parity, next_key};
   wire [32:0]      landing_rank = {landing_parity ^ pop_parity, landing_key};
 
   // A new key goes behind every entry of equal rank, and NEXT goes ahead of the landing row
   // on a tie.
-  wire landing_first = insert_next & insert_landing & (landing_rank < next_rank);
-  wire next_first = insert_next & insert_landing & ~(landing_rank < next_rank);
+  wire landing_below = landing_rank < next_rank;
+  wire landing_first = insert_next & insert_landing & landing_below;
+  wire next_first = insert_next & insert_landing & ~landing_below;
 
   // COMPARES
   genvar entry;
   generate
     for (entry = 0; entry < SEGMENTS; entry = entry + 1) begin : g_compare
       wire [WIDTH-1:0] field = fields[WIDTH*(entry+2) +: WIDTH];
-      wire [32:0]      rank = {field[WIDTH-1] ^ pop_parity, field[SEGMENT_BITS +: 32]};
+      wire [32:0]      rank = {field[RANK_WIDTH-1] ^ pop_parity, field[SEGMENT_BITS +: 32]};
 
       assign next_ahead[entry] = ~valids[entry+2] | (next_rank < rank);
       assign landing_ahead[entry] = ~valids[entry+2] | (landing_rank < rank);
@@ -55,6 +93,26 @@ module gju_head_array #(
   assign valids[SEGMENTS+3:SEGMENTS+2] = 2'b00;
   assign fields[2*WIDTH-1:0] = {2*WIDTH{1'b0}};
   assign fields[WIDTH*(SEGMENTS+2) +: 2*WIDTH] = {2*WIDTH{1'b0}};
+
+  // NEXT LANDINGS
+  // A row that lands in the empty NEXT of a segment with a HEAD, or a held list rank, updates
+  // that segment's entry before the entries move.
+  wire [WIDTH*(SEGMENTS+4)-1:0] sources;
+
+  assign sources[2*WIDTH-1:0] = {2*WIDTH{1'b0}};
+  assign sources[WIDTH*(SEGMENTS+2) +: 2*WIDTH] = {2*WIDTH{1'b0}};
+
+  generate
+    for (entry = 0; entry < SEGMENTS; entry = entry + 1) begin : g_next
+      wire [WIDTH-1:0] field = fields[WIDTH*(entry+2) +: WIDTH];
+      wire             match = landing_next & (field[SEGMENT_BITS-1:0] == landing_segment);
+      wire             listed = list_pending & (field[SEGMENT_BITS-1:0] == list_segment);
+
+      assign sources[WIDTH*(entry+2) +: WIDTH] = match ? {1'b1, landing_parity, landing_key, field[OWN_WIDTH-1:0]}
+                                               : listed ? {1'b1, list_held, field[OWN_WIDTH-1:0]}
+                                               : field;
+    end
+  endgenerate
 
   // SHIFTS
   // Counted over the entries that remain after the removal, which is always of the lowest
@@ -90,10 +148,10 @@ module gju_head_array #(
       wire from_one_ahead = (~remove & one_back) | (remove & two_back);
       wire from_two_ahead = ~remove & two_back;
 
-      wire [WIDTH-1:0] new_field = (fields[WIDTH*(entry+3) +: WIDTH] & {WIDTH{from_behind}})
-                                 | (fields[WIDTH*(entry+2) +: WIDTH] & {WIDTH{from_here}})
-                                 | (fields[WIDTH*(entry+1) +: WIDTH] & {WIDTH{from_one_ahead}})
-                                 | (fields[WIDTH*entry +: WIDTH] & {WIDTH{from_two_ahead}})
+      wire [WIDTH-1:0] new_field = (sources[WIDTH*(entry+3) +: WIDTH] & {WIDTH{from_behind}})
+                                 | (sources[WIDTH*(entry+2) +: WIDTH] & {WIDTH{from_here}})
+                                 | (sources[WIDTH*(entry+1) +: WIDTH] & {WIDTH{from_one_ahead}})
+                                 | (sources[WIDTH*entry +: WIDTH] & {WIDTH{from_two_ahead}})
                                  | (next_field & {WIDTH{take_next}})
                                  | (landing_field & {WIDTH{take_landing}});
       wire new_valid = (valids[entry+3] & from_behind) | (valids[entry+2] & from_here)
@@ -116,9 +174,11 @@ module gju_head_array #(
   endgenerate
 
   assign first_valid = valids[2];
-  assign first_parity = fields[3*WIDTH-1];
+  assign first_parity = fields[2*WIDTH+RANK_WIDTH-1];
   assign first_key = fields[2*WIDTH+SEGMENT_BITS +: 32];
-  assign first_segment = fields[2*WIDTH +: SEGMENT_BITS];
+  assign first_segment = popped_segment;
+  assign first_slot = fields[2*WIDTH+RANK_WIDTH +: SLOT_BITS];
+  assign first_next_valid = valids[2] & fields[3*WIDTH-1];
 
   // CHECKS
   wire full = valids[SEGMENTS+1];

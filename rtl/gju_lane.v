@@ -257,7 +257,8 @@ module gju_lane #(
   reg [SLOT_BITS-1:0]    tag_slot [0:2];
   reg [2:0]              tag_last_row;
   reg [2:0]              tag_parity;
-  reg [BANK_BITS-1:0]    tag_bank [0:2];
+  reg [BANK_BITS-1:0]    tag_bank [0:1];
+  reg [BANKS-1:0]        landing_select;                 // bank of the landing row, one-hot
 
   always @(posedge clk) begin
     if (rst)
@@ -277,19 +278,23 @@ module gju_lane #(
     tag_parity <= {tag_parity[1:0], read_parity};
     tag_bank[0] <= read_bank;
     tag_bank[1] <= tag_bank[0];
-    tag_bank[2] <= tag_bank[1];
   end
 
   wire                 landing = tag_valid[2];
   wire                 landing_current = landing & (tag_parity[2] == read_parity);
-  wire [BANK_BITS-1:0] landing_bank = tag_bank[2];
   reg  [63:0]          landing_data;
   integer              bank_index;
+
+  // Decoded a cycle early, because the landing key feeds the head array compares.
+  always @(posedge clk) begin
+    for (bank_index = 0; bank_index < BANKS; bank_index = bank_index + 1)
+      landing_select[bank_index] <= tag_bank[1] == bank_index;
+  end
 
   always @* begin
     landing_data = 64'd0;
     for (bank_index = 0; bank_index < BANKS; bank_index = bank_index + 1)
-      landing_data = landing_data | (bank_rdata[64*bank_index +: 64] & {64{landing_bank == bank_index}});
+      landing_data = landing_data | (bank_rdata[64*bank_index +: 64] & {64{landing_select[bank_index]}});
   end
 
   wire [65:0] landing_row = {tag_last_row[2], tag_parity[2], landing_data};
@@ -340,11 +345,16 @@ module gju_lane #(
   wire                    first_parity;
   wire [31:0]             first_key;
   wire [SEGMENT_BITS-1:0] first_segment;
+  wire [SLOT_BITS-1:0]    first_slot;
+  wire [SLOT_BITS-1:0]    pop_next_slot;
   wire [SEGMENTS-1:0]     head_valid;
   wire [64:0]             pop_row;
   wire                    pop_next_valid;
-  wire [32:0]             pop_next_rank;
+  wire                    pop_list_valid;
+  wire [32:0]             pop_list_rank;
+  wire                    first_next_valid;
   wire                    landing_head;
+  wire                    landing_next;
 
   wire same_key = first_key == last_key;
   wire safe = &(head_valid | segment_done | (segment_tied & {SEGMENTS{same_key}}));
@@ -376,7 +386,7 @@ module gju_lane #(
       segment_tied <= {SEGMENTS{1'b0}};
     end else if (pop) begin
       segment_done <= segment_done | (popped_segment & {SEGMENTS{pop_row[64]}});
-      segment_tied <= (segment_tied & {SEGMENTS{same_key}}) | (popped_segment & {SEGMENTS{~pop_next_valid}});
+      segment_tied <= (segment_tied & {SEGMENTS{same_key}}) | (popped_segment & {SEGMENTS{~first_next_valid}});
     end
   end
 
@@ -405,34 +415,44 @@ module gju_lane #(
     .landing_row     (landing_row),
     .pop             (pop),
     .pop_segment     (first_segment),
+    .pop_slot        (first_slot),
     .head_valid      (head_valid),
     .pop_row         (pop_row),
     .pop_next_valid  (pop_next_valid),
-    .pop_next_rank   (pop_next_rank),
-    .landing_head    (landing_head)
+    .pop_next_slot   (pop_next_slot),
+    .pop_list_valid  (pop_list_valid),
+    .pop_list_rank   (pop_list_rank),
+    .landing_head    (landing_head),
+    .landing_next    (landing_next)
   );
 
   // HEAD ARRAY
   gju_head_array #(
     .SEGMENTS     (SEGMENTS),
-    .SEGMENT_BITS (SEGMENT_BITS)
+    .SEGMENT_BITS (SEGMENT_BITS),
+    .SLOT_BITS    (SLOT_BITS)
   ) u_heads (
-    .clk             (clk),
-    .rst             (rst),
-    .pop_parity      (pop_parity),
-    .remove          (pop),
-    .insert_next     (pop & pop_next_valid),
-    .next_parity     (pop_next_rank[32]),
-    .next_key        (pop_next_rank[31:0]),
-    .next_segment    (first_segment),
-    .insert_landing  (landing_head),
-    .landing_parity  (tag_parity[2]),
-    .landing_key     (landing_data[63:32]),
-    .landing_segment (tag_segment[2]),
-    .first_valid     (first_valid),
-    .first_parity    (first_parity),
-    .first_key       (first_key),
-    .first_segment   (first_segment)
+    .clk              (clk),
+    .rst              (rst),
+    .pop_parity       (pop_parity),
+    .remove           (pop),
+    .insert_next      (pop & first_next_valid),
+    .next_slot        (pop_next_slot),
+    .list_valid       (pop_list_valid),
+    .list_rank        (pop_list_rank),
+    .landing          (landing),
+    .landing_next     (landing_next),
+    .insert_landing   (landing_head),
+    .landing_parity   (tag_parity[2]),
+    .landing_key      (landing_data[63:32]),
+    .landing_segment  (tag_segment[2]),
+    .landing_slot     (tag_slot[2]),
+    .first_valid      (first_valid),
+    .first_parity     (first_parity),
+    .first_key        (first_key),
+    .first_segment    (first_segment),
+    .first_slot       (first_slot),
+    .first_next_valid (first_next_valid)
   );
 
   // OUTPUT QUEUE
@@ -492,6 +512,8 @@ module gju_lane #(
         else $error("lane %0d: out_pop without a row", LANE);
       assert (!(pop & (first_parity != pop_parity)))
         else $error("lane %0d: row of the next run leaves first", LANE);
+      assert (!(pop & (first_next_valid != pop_next_valid)))
+        else $error("lane %0d: head array NEXT out of step with the segment", LANE);
       assert (!(run_end & ~(&(segment_done | popped_segment))))
         else $error("lane %0d: run ends before every segment is done", LANE);
       assert (!(bank_full[read_parity] & ~head_phase & slot_free & ~forecast_valid))

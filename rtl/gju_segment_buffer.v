@@ -17,21 +17,24 @@ module gju_segment_buffer #(
   input  [65:0]             landing_row,
   input                     pop,
   input  [SEGMENT_BITS-1:0] pop_segment,
+  input  [SLOT_BITS-1:0]    pop_slot,
   output [SEGMENTS-1:0]     head_valid,
   output [64:0]             pop_row,
   output                    pop_next_valid,
-  output [32:0]             pop_next_rank,
-  output                    landing_head
+  output [SLOT_BITS-1:0]    pop_next_slot,
+  output                    pop_list_valid,
+  output [32:0]             pop_list_rank,
+  output                    landing_head,
+  output                    landing_next
 );
 
   // A row is {last row of its segment, run parity, key, value} and stays in the slot allocated
-  // for its read until it leaves. HEAD and NEXT hold slot numbers, and NEXT also the rank
-  // (parity and key) that the head array takes when the row moves up to HEAD.
+  // for its read until it leaves. NEXT holds a slot number. The HEAD slot and the rank of NEXT
+  // are kept in the head array entry of the segment, so that both are read from its first entry.
   wire [66*SLOTS-1:0]           slot_rows;
   wire [SLOT_BITS*SLOTS-1:0]    slot_links;
   wire [SLOTS-1:0]              slot_frees;
-  wire [SLOT_BITS*SEGMENTS-1:0] head_slots;
-  wire [33*SEGMENTS-1:0]        next_ranks;
+  wire [SLOT_BITS*SEGMENTS-1:0] next_slots;
   wire [SEGMENTS-1:0]           next_valid;
   wire [SLOT_BITS*SEGMENTS-1:0] list_firsts;
   wire [SLOT_BITS*SEGMENTS-1:0] list_lasts;
@@ -66,33 +69,37 @@ module gju_segment_buffer #(
   // POPPED AND LANDING SEGMENTS
   // Selects are decoded AND-OR trees, because an indexed part-select of a wide vector maps to
   // a barrel shifter.
-  reg [SLOT_BITS-1:0] pop_head;
+  reg [SLOT_BITS-1:0] pop_next;
   reg [SLOT_BITS-1:0] pop_first;
   reg                 next_valid_select;
-  reg [32:0]          next_rank_select;
+  reg                 pop_listed;
+  reg                 landing_behind;
   reg [SLOT_BITS-1:0] landing_last;
   reg                 landing_listed;
   integer segment_index;
 
   always @* begin
-    pop_head = {SLOT_BITS{1'b0}};
+    pop_next = {SLOT_BITS{1'b0}};
     pop_first = {SLOT_BITS{1'b0}};
     next_valid_select = 1'b0;
-    next_rank_select = 33'd0;
+    pop_listed = 1'b0;
+    landing_behind = 1'b0;
     landing_last = {SLOT_BITS{1'b0}};
     landing_listed = 1'b0;
     for (segment_index = 0; segment_index < SEGMENTS; segment_index = segment_index + 1) begin
-      pop_head = pop_head | (head_slots[SLOT_BITS*segment_index +: SLOT_BITS] & {SLOT_BITS{pop_segment == segment_index}});
+      pop_next = pop_next | (next_slots[SLOT_BITS*segment_index +: SLOT_BITS] & {SLOT_BITS{pop_segment == segment_index}});
       pop_first = pop_first | (list_firsts[SLOT_BITS*segment_index +: SLOT_BITS] & {SLOT_BITS{pop_segment == segment_index}});
       next_valid_select = next_valid_select | (next_valid[segment_index] & (pop_segment == segment_index));
-      next_rank_select = next_rank_select | (next_ranks[33*segment_index +: 33] & {33{pop_segment == segment_index}});
+      pop_listed = pop_listed | (~list_empty[segment_index] & (pop_segment == segment_index));
+      landing_behind = landing_behind | (head_valid[segment_index] & ~next_valid[segment_index] & (landing_segment == segment_index));
       landing_last = landing_last | (list_lasts[SLOT_BITS*segment_index +: SLOT_BITS] & {SLOT_BITS{landing_segment == segment_index}});
       landing_listed = landing_listed | (~list_empty[segment_index] & (landing_segment == segment_index));
     end
   end
 
   assign pop_next_valid = next_valid_select;
-  assign pop_next_rank = next_rank_select;
+  assign pop_next_slot = pop_next;
+  assign pop_list_valid = pop_listed;
 
   // STORE READS
   // The leaving row without its parity by its HEAD slot, and the rank and link of the first
@@ -107,18 +114,23 @@ module gju_segment_buffer #(
     first_rank = 33'd0;
     first_link = {SLOT_BITS{1'b0}};
     for (slot_index = 0; slot_index < SLOTS; slot_index = slot_index + 1) begin
-      leaving_row = leaving_row | ({slot_rows[66*slot_index+65], slot_rows[66*slot_index +: 64]} & {65{pop_head == slot_index}});
+      leaving_row = leaving_row | ({slot_rows[66*slot_index+65], slot_rows[66*slot_index +: 64]} & {65{pop_slot == slot_index}});
       first_rank = first_rank | (slot_rows[66*slot_index+32 +: 33] & {33{pop_first == slot_index}});
       first_link = first_link | (slot_links[SLOT_BITS*slot_index +: SLOT_BITS] & {SLOT_BITS{pop_first == slot_index}});
     end
   end
 
   assign pop_row = leaving_row;
+  assign pop_list_rank = first_rank;
 
   // LANDING
   wire append = landing & ~(|to_head) & ~(|to_next);
 
   assign landing_head = |to_head;
+
+  // Landing into an empty NEXT behind a valid HEAD. The pop is ignored here because the popped
+  // segment's entry leaves the head array in that cycle.
+  assign landing_next = landing & landing_behind;
 
   // SEGMENTS
   genvar segment;
@@ -126,9 +138,7 @@ module gju_segment_buffer #(
     for (segment = 0; segment < SEGMENTS; segment = segment + 1) begin : g_segment
       reg                 head_full;
       reg                 next_full;
-      reg [SLOT_BITS-1:0] head_slot;
       reg [SLOT_BITS-1:0] next_slot;
-      reg [32:0]          next_rank;
       reg [SLOT_BITS-1:0] first;
       reg [SLOT_BITS-1:0] last;
       reg                 empty;
@@ -157,17 +167,10 @@ module gju_segment_buffer #(
 
       // Slot numbers and ranks are read only while their valid bit is set.
       always @(posedge clk) begin
-        if (advance)
-          head_slot <= next_slot;
-        else if (to_head[segment])
-          head_slot <= landing_slot;
-        if (refill[segment]) begin
+        if (refill[segment])
           next_slot <= first;
-          next_rank <= first_rank;
-        end else if (to_next[segment]) begin
+        else if (to_next[segment])
           next_slot <= landing_slot;
-          next_rank <= landing_row[64:32];
-        end
         if (refill[segment] | (appended & empty))
           first <= (refill[segment] & ~single) ? first_link : landing_slot;
         if (appended)
@@ -176,8 +179,7 @@ module gju_segment_buffer #(
 
       assign head_valid[segment] = head_full;
       assign next_valid[segment] = next_full;
-      assign head_slots[SLOT_BITS*segment +: SLOT_BITS] = head_slot;
-      assign next_ranks[33*segment +: 33] = next_rank;
+      assign next_slots[SLOT_BITS*segment +: SLOT_BITS] = next_slot;
       assign list_firsts[SLOT_BITS*segment +: SLOT_BITS] = first;
       assign list_lasts[SLOT_BITS*segment +: SLOT_BITS] = last;
       assign list_empty[segment] = empty;
@@ -198,7 +200,7 @@ module gju_segment_buffer #(
         if (rst)
           free <= 1'b1;
         else
-          free <= (free & ~(allocate & first_free[slot])) | (pop & (pop_head == slot));
+          free <= (free & ~(allocate & first_free[slot])) | (pop & (pop_slot == slot));
       end
 
       always @(posedge clk) begin
