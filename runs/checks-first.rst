@@ -36,8 +36,10 @@ to ``R0`` and the pins of ``res_data[0]`` and ``res_data[1]`` swapped, and the s
     FAIL  south order: 1 pins out of order {res_data[1]}
     check-floorplan: 3 failed
 
-Run on the global-placement database instead, the keep-out check failed (203 cells within 1.08 um of a macro, which
-legalization later moves), so the check belongs after detailed placement, and ``make ci`` runs it there.
+Run on the global-placement database instead, the cell keep-out check failed (203 cells within 1.08 um of a macro,
+which legalization later moves). On that database the script now holds the rows to the halo instead
+(``FLOW_GLOBAL=1``), which is how CI runs it; on the second placement's database that form passed
+(``macro keep-outs: 0 rows within 1.08 um of a macro``).
 
 What these do not cover
 -----------------------

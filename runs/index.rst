@@ -1,8 +1,9 @@
 Runs
 ====
 
-One row per run that reached a stage worth recording. Slack figures are at the slow corner in the functional mode,
-after placement unless the stage says otherwise. Each record gives the tool's lines, the diagnosis and what followed.
+One row per run that reached a stage worth recording. Slack figures are at the slow corner in the functional mode with
+ideal clocks. Overflow is the global placer's final density overflow, with its weighted routing congestion estimate.
+Area is standard cells and macros, taps left out. Each record gives the tool's lines, the diagnosis and what followed.
 
 .. list-table::
    :header-rows: 1
@@ -26,3 +27,48 @@ after placement unless the stage says otherwise. Each record gives the tool's li
      -
      - 44,403
      - ``synth-first.rst``
+   * - First placement
+     - placement
+     - -169.9
+     - -123.1
+     - +13.7
+     - 0.099 (congestion 1.003)
+     -
+     - 47,306
+     - ``place-first.rst``
+   * - Second placement
+     - placement
+     - -165.2
+     - -156.7
+     - +14.0
+     - 0.099 (congestion 1.006)
+     -
+     - 47,405
+     - ``place-second.rst``, ``checks-first.rst``
+   * - Two lanes, first placement (``4e5183d``)
+     - placement
+     - -242.6
+     - -433.3
+     - +13.6
+     -
+     -
+     - 33,465
+     - ``lanes.rst``, ``place-lanes2.rst``
+   * - Two lanes, level-B head registered (``93812bd``)
+     - placement
+     - -129.2
+     - -220.6
+     - +13.3
+     -
+     -
+     - 33,420
+     - ``place-lanes2.rst``
+   * - Two lanes, head array entries hold the pointers (``b13906f``)
+     - placement
+     - -39.2
+     - -5.9
+     - +13.7
+     -
+     -
+     - 33,378
+     - ``place-lanes2.rst``

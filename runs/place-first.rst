@@ -2,8 +2,8 @@ First placement
 ===============
 
 The first placement ran on a copy of ``rtl/`` taken when the tree first elaborated as a whole (commit ``fd5e855`` with
-the lane and level-B files not yet committed), with the settings of ``flow/config.mk`` and ``make place``. Synthesis
-gave 226,738 standard cells, 45,532 flops, 369 clock gates and 19.6% SLVT cells.
+the lane and level-B files not yet committed) at ``LANES = 4``, with the settings of ``flow/config.mk`` and
+``make place``. Synthesis gave 226,738 standard cells, 45,532 flops, 369 clock gates and 19.6% SLVT cells.
 
 Floorplan
 ---------

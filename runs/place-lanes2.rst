@@ -15,7 +15,7 @@ detailed placement 3 min, 72 min in all.
 .. image:: gju_place.png
    :width: 600
 
-The macros fill the north in four back-to-back pairs (level A over level B) with a channel in front of each pair's
+The picture is of the third run below. The macros fill the north in four back-to-back pairs (level A over level B) with a channel in front of each pair's
 pins. The staging pair stands at the east end of the south band. Per-region density after placement
 (``flow/report_density.tcl``):
 
@@ -78,3 +78,95 @@ Diagnosis
 
 The RTL changes for the first three are under way. The run is 193 ps outside the issue's aim of about -50 ps, so
 placement is not yet closed.
+
+Second run: level-B head registered, port paths moved
+-----------------------------------------------------
+
+The same flow on commit ``93812bd`` (the head of the level-B bypass registered at two lanes, ``dim_valid`` and
+``res_ready`` taken off their first logic), in a clean worktree. Synthesis gave 124,086 cells, the floorplan 307.6 x
+205.2 um at 52.0%, and the whole run took 44 minutes::
+
+    MODE func slow: setup WNS -129.2 ps, TNS -220567.0 ps, 3753 failing endpoints, hold WNS 13.3 ps
+    MODE shift slow: setup WNS 165.5 ps, TNS 0.0 ps, 0 failing endpoints, hold WNS 13.3 ps
+    MODE mbist slow: setup WNS -129.2 ps, TNS -220567.0 ps, 3753 failing endpoints, hold WNS 13.3 ps
+
+    -129.2   3753  g_lane[*].u_lane -> g_lane[*].u_lane
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit pair
+     - First run, ps
+     - Second run, ps
+     - Endpoints now
+   * - Lane internal
+     - -242.6
+     - -129.2
+     - 3,753
+   * - ``u_level_b`` internal and into ``u_merge_tree``
+     - -126.3
+     - met
+     - 0
+   * - ``dim_valid`` into ``u_dim_input``
+     - -53.7
+     - met
+     - 0
+   * - ``res_ready`` into ``u_result``
+     - -23.5
+     - met
+     - 0
+
+The level-B and port fixes closed their paths. The head array loop is still the only failing group, and this run
+predates the head-array change of ``b13906f``, which removes the segment decode and select from the front of the loop
+(worst path above: entry 0's segment field, 25 loads, the next-key select, the compare and a fanout of 32 into the
+entry fields).
+
+Third run: head array entries carry their segment's pointers
+------------------------------------------------------------
+
+Commit ``b13906f`` moves the segment's HEAD slot and NEXT rank into each head array entry, so the loop's compare and
+the row store read start from entry 0's own registers. Synthesis gave 125,182 cells, the floorplan 308.9 x 205.2 um at
+52.1%, and the run took 41 minutes::
+
+    MODE func slow: setup WNS -39.2 ps, TNS -5894.1 ps, 720 failing endpoints, hold WNS 13.7 ps
+    MODE shift slow: setup WNS 140.5 ps, TNS 0.0 ps, 0 failing endpoints, hold WNS 13.7 ps
+    MODE mbist slow: setup WNS -39.2 ps, TNS -5894.1 ps, 720 failing endpoints, hold WNS 13.7 ps
+
+     -39.2    717  g_lane[*].u_lane -> g_lane[*].u_lane
+     -20.1      3  dim_valid -> u_regfile
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - First run
+     - Second run
+     - Third run
+   * - Setup WNS, ps
+     - -242.6
+     - -129.2
+     - -39.2
+   * - Setup TNS, ns
+     - -433.3
+     - -220.6
+     - -5.9
+   * - Failing endpoints
+     - 4,119
+     - 3,753
+     - 720
+   * - Hold WNS, ps
+     - +13.6
+     - +13.3
+     - +13.7
+
+Placed slow-corner setup is now within 4% of the period, which meets the aim of no worse than -50 ps. SLVT cells are
+14.1% of the placed standard cells (17,475 of 123,788, taps aside). What is left:
+
+- The lane's refill of the NEXT rank through the 16:1 list select and the row store read, which the head-array change
+  left in place (``formation.rst``, Timing).
+- ``dim_valid`` into the register file: the BIST start rule refuses a start in a cycle with a dimension transfer, and
+  that decision reaches the start flop from the pin.
+- The scan enable net is still unbuffered from its port (``drv_func.rpt``), and hold is judged with ideal clocks only.
+  Both wait for the clock tree and the scan stage.

@@ -8,24 +8,24 @@ single-port run-store SRAMs, two 1R1W staging SRAMs, memory BIST and scan flops,
 ![Placed block, two lanes](runs/gju_place.png)
 
 The block is **not signed off**. The RTL passes its testbench, and the flow reaches detailed placement, where the
-slow-corner setup slack is still 243 ps short of the 1.0 ns clock. Clock tree, routing, GDS and a whole `signoff`
-run have not been done.
+slow-corner setup slack is 39 ps short of the 1.0 ns clock (within 4% of the period). Clock tree, scan stitching,
+routing, GDS and a whole `signoff` run have not been done.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | placed WNS -242.6 ps, 4,119 failing endpoints (not met) | `runs/place-lanes2.rst`, commit `4e5183d` |
-| Hold, 8 ps uncertainty | SS and FF | SS placed, ideal clocks: +13.6 ps; FF not yet timed | `runs/place-lanes2.rst` |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | placed WNS -39.2 ps, TNS -5.9 ns, 720 failing endpoints (not met) | `runs/place-lanes2.rst`, third run, commit `b13906f` |
+| Hold, 8 ps uncertainty | SS and FF | SS placed, ideal clocks: +13.7 ps; FF not yet timed | `runs/place-lanes2.rst`, commit `b13906f` |
 | Throughput, cycles per run times lanes | at most 1,024 | 511.94 x 2 = 1,023.9 | bench `+test=workload`, commit `f6f5bc4` |
 | Latency, level-B read address to result port | at most 10 cycles | at most 5 + 4 = 9 cycles by the cycle models and unit benches, not checked at the ports | `doc/merge_levels.rst`, `doc/join.rst` |
-| Outline | 3:2, long side south, 52% | 308.0 x 205.2 um, aspect 1.501, 52.0% | `runs/place-lanes2.rst` |
-| SLVT share | at most 25% of cells | 20.9% after synthesis | `runs/place-lanes2.rst` |
+| Outline | 3:2, long side south, 52% | 308.9 x 205.2 um, aspect 1.505, 52.1% | `runs/place-lanes2.rst`, commit `b13906f` |
+| SLVT share | at most 25% of cells | 14.1% after placement (20.1% after synthesis) | `runs/place-lanes2.rst`, commit `b13906f` |
 | MBIST, March C- on 18 macros | within 20,000 cycles, fail per macro over APB | 2,565 cycles, all 18 pass | bench `+test=bist` |
 | Scan | 16 chains within two flops | scan flops placed, chains not stitched | |
 | Static IR drop | at most 2.5% per rail | not measured | |
 | Signal layers | M1 to M7 | placement only, no routing yet | |
-| Cells | about 48,000 placed (estimate) | 125,961 after synthesis | `runs/lanes.rst` |
+| Cells | about 48,000 placed (estimate) | 125,182 after synthesis, 123,788 placed | `runs/lanes.rst`, `runs/place-lanes2.rst` |
 
 ## Status
 
@@ -33,8 +33,8 @@ Closed: the specification and review table (`doc/`), the reference and cycle mod
 lanes with its unit benches, the top-level testbench (11 runs, all passing), constraints for the three modes, and the
 flow through placement on the designed floorplan.
 
-Open, each with its reason in `signoff/pending`: placed timing (the lane head array, the level-B bypass and two port
-paths have been restructured since that run and are being placed again), the clock tree, scan stitching, routing, GDS and every layout,
+Open, each with its reason in `signoff/pending`: the last 39 ps of placed setup slack (the lane's NEXT-rank refill and
+the BIST start rule's path from `dim_valid`), the clock tree, scan stitching, routing, GDS and every layout,
 timing and deck check of `signoff`, the port-level latency check, and the gap between the synthesized size and the
 48,000-cell estimate. The block is flat, so flat timing across a hierarchy does not apply.
 
