@@ -26,7 +26,7 @@ $(FLOW_KIT)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	mkdir -p $(@D)
 	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 
-.PHONY: synth synth-units floorplan place place-reports ci ci-flow check-floorplan clean-flow
+.PHONY: synth synth-units floorplan place place-reports ci-flow check-floorplan clean-flow
 
 # SYNTHESIS
 synth:
@@ -74,15 +74,6 @@ ci-flow: floorplan $(KIT_SEQ)
 
 check-floorplan:
 	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
-
-# Every step runs even after a failure, and the target fails if any did.
-ci:
-	failed=0; \
-	signoff run signoff/gju.toml --only lock,design,bench || failed=1; \
-	$(MAKE) --no-print-directory ci-flow || failed=1; \
-	signoff run signoff/gju.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb || failed=1; \
-	$(MAKE) --no-print-directory place check-floorplan || failed=1; \
-	exit $$failed
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects \

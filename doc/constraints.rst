@@ -28,9 +28,9 @@ Liberty is, while the sign-off configuration and ``design.json`` give times in n
      - Bounds on the ``pclk``/``clk`` handshake (functional and MBIST modes).
 
 The flow reads the functional SDC through ``flow/gju.sdc``, which then frees ``test_mode`` and ``scan_en`` again.
-Repair skips a net held constant, so with the case analysis in place the 45,000-load ``scan_en`` net was never buffered
-(``runs/place-first.rst``). With both controls free, placement and repair see the functional paths and the test-mode
-paths at the functional period, and sign-off's modes hold the controls by case analysis.
+Repair skips a net held constant, so with the case analysis in place the ``scan_en`` net, which reaches every flop,
+was never buffered (``runs/place-first.rst``). With both controls free, placement and repair see the functional paths
+and the test-mode paths at the functional period, and sign-off's modes hold the controls by case analysis.
 
 Clocks and margins
 ------------------
@@ -74,7 +74,7 @@ bypass the synchronizers, select every scan input and open every clock gate.
 Port budgets
 ------------
 
-Every budget counts from the mean clock arrival at the registers (``at_mean_arrival`` from the sign-off helper), so
+Every budget counts from the mean clock arrival at the registers (``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``), so
 the same SDC holds before and after the clock tree. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output sees
 5 fF. Every ``-min`` is 0.
 
@@ -168,5 +168,6 @@ Flow and reporting notes
   (``flow/load_slow.tcl``) therefore read copies of the sequential Liberty files without that condition, which the
   Makefile writes to ``build/flow/kit/``. The flow itself times only the functional mode, where the condition does no
   harm.
-- The shift mode's functional and scan budgets have no ``[[timing.port]]`` entry in the sign-off configuration yet, so
-  ``signoff run --early`` fails its ``sdc`` check in that mode until entries for ``shift`` are added.
+- The sign-off configuration states the shift-mode limits of the functional ports. The scan ports have no
+  ``[[timing.port]]`` entry yet, which ``signoff run --early`` does not notice while the chains are unstitched. The
+  3000 ps budgets above are the figures to enter once they are stitched.

@@ -29,18 +29,18 @@ netlist is too small for that, and the utilization check then fails.
    :header-rows: 1
    :widths: 50 50
 
-   * - Quantity (netlist of the first placement run)
+   * - Quantity (``LANES = 2``, commit ``b13906f``)
      - Value
    * - Standard cells, flops at scan size
-     - 226,738 cells, 35,098 um2
+     - 125,164 cells, 21,233 um2
    * - Macros (16 x 702.2 um2, 2 x 280.9 um2)
      - 11,798 um2
    * - Core, width x height
-     - 367.632 x 244.080 um (ratio 1.506)
+     - 308.880 x 205.200 um (ratio 1.505)
    * - Die
-     - 371.952 x 248.400 um
+     - 313.200 x 209.520 um
    * - Starting utilization
-     - 52.3%
+     - 52.1%
 
 Macro rows and channels
 -----------------------
@@ -57,29 +57,31 @@ ends are flush with the core edge, and level A is flush with the north edge.
    * - Channel
      - West side (``MY``)
      - East side (``R0``)
-     - Logic in the channel
+     - Lane owning the level-A banks
    * - 0
      - ``g_ram_a[0]``, ``g_ram_b[0]``
      - ``g_ram_a[1]``, ``g_ram_b[4]``
-     - lane 0 merge, four macro interfaces
+     - lane 0
    * - 1
      - ``g_ram_a[2]``, ``g_ram_b[1]``
      - ``g_ram_a[3]``, ``g_ram_b[5]``
-     - lane 1 merge, four macro interfaces
+     - lane 0 (lane 1 at four lanes)
    * - 2
      - ``g_ram_a[4]``, ``g_ram_b[2]``
      - ``g_ram_a[5]``, ``g_ram_b[6]``
-     - lane 2 merge, four macro interfaces
+     - lane 1 (lane 2 at four lanes)
    * - 3
      - ``g_ram_a[6]``, ``g_ram_b[3]``
      - ``g_ram_a[7]``, ``g_ram_b[7]``
-     - lane 3 merge, four macro interfaces
+     - lane 1 (lane 3 at four lanes)
 
-Level-A banks ``2c`` and ``2c+1`` belong to lane ``c``, and level-B bank ``c`` of both sets (``g_ram_b[c]`` of set 0
-and ``g_ram_b[4+c]`` of set 1) belongs to channel ``c``.
+Lane ``i`` owns ``2 x 4 / LANES`` consecutive level-A banks, so at two lanes it faces two channels. Level-B bank ``c``
+of both sets (``g_ram_b[c]`` of set 0 and ``g_ram_b[4+c]`` of set 1) faces channel ``c``. The script places banks by
+index and does not depend on ``LANES``.
 
-The channels take all the width that the macros leave, ``(W - 8 x 16.72) / 4``, which is 58.47 um for this netlist.
-What a channel must hold comes from the hierarchical synthesis of the same RTL (``make synth-units``), per lane:
+The channels take all the width that the macros leave, ``(W - 8 x 16.72) / 4``, which is 43.78 um for this netlist.
+What a channel must hold comes from the hierarchical synthesis of the same RTL (``make synth-units``), as half of one
+lane's merge logic and four macro interfaces:
 
 .. list-table::
    :header-rows: 1
@@ -87,27 +89,30 @@ What a channel must hold comes from the hierarchical synthesis of the same RTL (
 
    * - Content of one channel
      - Area, um2
-   * - Segment buffer
-     - 1,678
-   * - Head array
-     - 507
-   * - Read forecast
-     - 241
-   * - Lane control
-     - 216
+   * - Half a segment buffer
+     - 1,403
+   * - Half a head array
+     - 855
+   * - Half a read forecast
+     - 264
+   * - Half the lane control
+     - 150
    * - Four macro interfaces (collar, test multiplexer, read register)
      - 173
    * - Sum, flops at scan size (about 7% more)
-     - about 3,030
+     - about 3,040
 
-At 60% density that is 5,050 um2, or 60 um over the 84 um height of the two rows. The 58.5 um channel, less 1.08 um of
-halo on each side, offers 4,730 um2 of rows, so the channels start at about 64%, slightly over the aim. The serial
-merge stages of formation (1,586 um2 per lane) are left to the south band under their channel, where the density is
-far lower (below).
+At 60% density that is 5,070 um2, or 60 um over the 84 um height of the two rows. The 43.8 um channel, less 1.08 um of
+halo on each side, offers 3,500 um2 of rows, which holds about 2,100 um2 at 60%. The channels are therefore a third too
+narrow for all of their lane logic at the 52% outline, and about 900 um2 a channel must sit in the band just below
+level B. Widening the channels to 60 um would take the outline to about 375 um and the utilization to about 35%, so
+we keep the outline and let the lane logic overflow downward, where it stays next to its macros' pins. The serial
+merge stages of formation (1,381 um2 per lane) go to the south band in any case. At four lanes the outline was
+367.6 um wide and the channels 58.5 um, which fitted their content at about 64%.
 
 The two ``fakeregfile_128x64`` staging macros (8.36 x 33.6 um) stand one above the other, flush with the east edge, in
 ``R0`` so that their pins face west toward the dimension input and the join. The stack sits midway up the south band
-on the 2.16 um grid (45.36 um of rows below it and 47.52 um above with this outline), and the script stops if either
+on the 2.16 um grid (25.92 um of rows below it and 28.08 um above with this outline), and the script stops if either
 gap falls under 14 um, so the rows beside it are never too short for a tap.
 
 Placement runs with ``place_macro``, which puts each macro on the manufacturing grid and on the track grid, and then
@@ -140,13 +145,13 @@ Pins
        ``probe_valid``, ``probe_ready``, ``probe_last``, ``dim_data[0..127]``, ``dim_valid``, ``dim_ready``,
        ``dim_last``
      - M5
-     - 649 pins over ``W - 2`` um, 0.564 um
+     - 649 pins over ``W - 2`` um, 0.474 um
    * - West
      - north to south, starting 2 um below level B: APB (``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``,
        ``prdata``, ``pready``, ``pslverr``), ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``test_mode``, ``scan_en``,
        ``scan_in[0..15]``, ``scan_out[0..15]``
      - M4
-     - 119 pins, 1.32 um
+     - 119 pins, 0.99 um
 
 ``flow/pins.tcl`` builds both lists from the ports by query, places each pin on a track of its layer, and stops if any
 port is left without a position. The north and east edges carry no pins. No signal pin is above M7.

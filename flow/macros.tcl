@@ -32,7 +32,7 @@ set stage_master [$staging(0) getMaster]
 set stage_width [expr { double([$stage_master getWidth]) / $dbu }]
 set stage_height [expr { double([$stage_master getHeight]) / $dbu }]
 
-proc place { inst x y orient } {
+proc place_bank { inst x y orient } {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
 }
@@ -48,10 +48,10 @@ set row_b [expr { $core_top - 2 * $ram_height }]
 for { set c 0 } { $c < 4 } { incr c } {
   set west_x [expr { $core_left + $c * $group }]
   set east_x [expr { $west_x + $ram_width + $channel }]
-  place $level_a([expr { 2 * $c }]) $west_x $row_a MY
-  place $level_a([expr { 2 * $c + 1 }]) $east_x $row_a R0
-  place $level_b($c) $west_x $row_b MY
-  place $level_b([expr { 4 + $c }]) $east_x $row_b R0
+  place_bank $level_a([expr { 2 * $c }]) $west_x $row_a MY
+  place_bank $level_a([expr { 2 * $c + 1 }]) $east_x $row_a R0
+  place_bank $level_b($c) $west_x $row_b MY
+  place_bank $level_b([expr { 4 + $c }]) $east_x $row_b R0
 }
 puts [format "Macros: channels %.3f um wide, level A at y %.3f, level B at y %.3f" $channel $row_a $row_b]
 
@@ -67,6 +67,6 @@ if { $below < 14.0 || $above < 14.0 } {
 }
 set stage_x [expr { $core_right - $stage_width }]
 set stage_y [expr { $core_bottom + $below }]
-place $staging(0) $stage_x $stage_y R0
-place $staging(1) $stage_x [expr { $stage_y + $stage_height }] R0
+place_bank $staging(0) $stage_x $stage_y R0
+place_bank $staging(1) $stage_x [expr { $stage_y + $stage_height }] R0
 puts [format "Macros: staging at x %.3f, y %.3f and %.3f" $stage_x $stage_y [expr { $stage_y + $stage_height }]]

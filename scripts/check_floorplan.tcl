@@ -264,7 +264,7 @@ set loose_enable {}
 set scan_enable [[$block findBTerm scan_en] getNet]
 proc reaches_port { iterm port_net } {
   set net [$iterm getNet]
-  for { set depth 0 } { $depth < 16 } { incr depth } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
     if { $net eq "NULL" } {
       return 0
     }

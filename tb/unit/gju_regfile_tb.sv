@@ -79,7 +79,7 @@ module gju_regfile_tb #(
     .apb_pwdata (apb_pwdata), .apb_prdata (apb_prdata), .apb_pready (apb_pready), .apb_pslverr (apb_pslverr),
     .request (request), .request_address (request_address), .request_write (request_write),
     .request_wdata (request_wdata), .acknowledge (acknowledge), .acknowledge_rdata (acknowledge_rdata),
-    .acknowledge_error (acknowledge_error), .core_reset (rst)
+    .acknowledge_error (acknowledge_error)
   );
 
   gju_regfile #(.LANES (LANES)) u_regfile (
