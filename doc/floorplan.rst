@@ -106,8 +106,10 @@ At 60% density that is 5,070 um2, or 60 um over the 84 um height of the two rows
 halo on each side, offers 3,500 um2 of rows, which holds about 2,100 um2 at 60%. The channels are therefore a third too
 narrow for all of their lane logic at the 52% outline, and about 900 um2 a channel must sit in the band just below
 level B. Widening the channels to 60 um would take the outline to about 375 um and the utilization to about 35%, so
-we keep the outline and let the lane logic overflow downward, where it stays next to its macros' pins. The serial
-merge stages of formation (1,381 um2 per lane) go to the south band in any case. At four lanes the outline was
+we keep the outline and let the lane logic overflow downward, where it stays next to its macros' pins. The placer
+does so on its own: at ``b13906f`` it put 39% to 46% into the channels and the rest of the lane logic in the band
+under level B (``runs/place-third.rst``). The serial merge stages of formation (1,381 um2 per lane) go to the south
+band in any case. At four lanes the outline was
 367.6 um wide and the channels 58.5 um, which fitted their content at about 64%.
 
 The two ``fakeregfile_128x64`` staging macros (8.36 x 33.6 um) stand one above the other, flush with the east edge, in

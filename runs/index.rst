@@ -68,7 +68,7 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      - -39.2
      - -5.9
      - +13.7
-     -
+     - 0.0995 (congestion 0.981)
      -
      - 33,378
-     - ``place-lanes2.rst``
+     - ``place-lanes2.rst``, ``place-third.rst``

@@ -168,5 +168,5 @@ Placed slow-corner setup is now within 4% of the period, which meets the aim of 
   left in place (``formation.rst``, Timing).
 - ``dim_valid`` into the register file: the BIST start rule refuses a start in a cycle with a dimension transfer, and
   that decision reaches the start flop from the pin.
-- The scan enable net is still unbuffered from its port (``drv_func.rpt``), and hold is judged with ideal clocks only.
-  Both wait for the clock tree and the scan stage.
+- Hold is judged with ideal clocks only, which waits for the clock tree. ``drv_func.rpt`` of this run is empty: the
+  scan enable net, unbuffered in the first run's database, is buffered now that the flow's SDC leaves it free.
