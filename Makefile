@@ -6,13 +6,21 @@ FLOW_WORK    = build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/gju/base
 MODES        = func shift mbist
 
+# A fresh checkout dates every file anew. Inputs whose content is unchanged get
+# back their earlier dates, so that only stages whose inputs changed run again.
+RESTORED := $(shell python3 scripts/restore_mtimes.py build/input_dates.json)
+
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
 # DFFHQx4 has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Runs repeat exactly only at a fixed thread count: 4 up to placement, 8 from
+# the clock tree on.
+ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
-  NUM_CORES=4 DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
+  DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
+ORFS = $(ORFS_BASE) NUM_CORES=4
+ORFS_LAYOUT = $(ORFS_BASE) NUM_CORES=8
 OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
 # KIT COPIES
@@ -26,7 +34,7 @@ $(FLOW_KIT)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	mkdir -p $(@D)
 	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 
-.PHONY: synth synth-units floorplan place place-reports ci-flow check-floorplan clean-flow
+.PHONY: synth synth-units floorplan place place-reports cts route finish clock-report power-sources ci-flow check-floorplan clean-flow
 
 # SYNTHESIS
 synth:
@@ -58,6 +66,33 @@ place-reports: $(KIT_SEQ)
 	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_BOXES=$(FLOW_WORK)/place/boxes.txt \
 	  $(OPENROAD) flow/picture_boxes.tcl > $(FLOW_WORK)/place/boxes.log
 	klayout -zz -r flow/picture.py -rd boxes=$(FLOW_WORK)/place/boxes.txt -rd png=$(FLOW_WORK)/place/gju_place.png
+
+# CLOCK TREE, ROUTING AND GDS
+# Each target first brings the stages before it up to date at their own
+# thread count.
+cts:
+	$(ORFS) place
+	$(ORFS_LAYOUT) cts
+
+route: cts
+	$(ORFS_LAYOUT) route
+
+finish: route
+	$(ORFS_LAYOUT) finish
+
+# IR drop feed points for sign-off, where the chip's M8 straps cross the M7
+# straps. The output is committed; run this again when the grid changes.
+power-sources:
+	FLOW_ODB=$(FLOW_RESULTS)/2_floorplan.odb FLOW_SOURCES=signoff/gju.sources.toml \
+	  $(OPENROAD) scripts/power_sources.tcl
+
+# Insertion delay and skew by floorplan region, and the SRAM clock lead.
+CLOCK_ODB = $(FLOW_RESULTS)/4_1_cts.odb
+clock-report: $(KIT_SEQ)
+	mkdir -p $(FLOW_WORK)/clock
+	FLOW_MODE=func FLOW_ODB=$(CLOCK_ODB) FLOW_OUT=$(FLOW_WORK)/clock \
+	  $(OPENROAD) flow/clock_report.tcl > $(FLOW_WORK)/clock/clock_report.log 2>&1
+	cat $(FLOW_WORK)/clock/clock_report.txt
 
 # CHECKS
 # ci-flow runs through global placement, then holds every mode's constraints,

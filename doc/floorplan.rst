@@ -216,6 +216,25 @@ of the same drive and Vt. Both kinds have only a ``QN`` output, so the logic is 
 ``scan_en`` port net and ``SI`` to ``VSS``, which the timer reads as a constant 0, until the chains are stitched. The
 script lists any sequential cell without a scan twin. Synthesis never uses ``DFFHQx4``, which has none.
 
+Scan chains
+-----------
+
+``flow/scan_stitch.tcl`` stitches the chains on the placed database, just before the clock tree is built. There are 16
+chains, each from ``scan_in[i]`` to ``scan_out[i]``, and they differ in length by one flop at most.
+
+- The core-clock flops are sorted from south to north and cut into 16 bands of equal length. Inside a band the chain
+  runs west to east in columns 2.16 um wide, up one column and down the next, so each hop is a few microns.
+- The 51 APB-clock flops lead the chain of the band at their mean height. A ``DLLx1`` lockup latch on ``pclk``, open
+  while the clock is low, follows the last of them and feeds the first core flop. It holds the APB flop's bit through
+  the core clock's rising edge, so the two trees may be skewed by up to half a shift period.
+- A synchronizer's second stage always follows its first stage in the chain. A first stage therefore never ends a
+  chain, and its output reaches no flop but its own second stage.
+- ``SDFH`` has only ``QN``, so every flop inverts the shifted data. A ``BUFx2`` drives each ``scan_out`` pin from the
+  chain's last flop, on a net of the port's name.
+
+The order of every chain goes to ``build/flow/scan_chains.txt`` (chain, position, clock, instance), which the shift
+simulation reads. The first stitching gave 10 chains of 1,932 flops and 6 of 1,931 (30,906 flops in all).
+
 Checks
 ------
 

@@ -71,9 +71,31 @@ export POST_GLOBAL_PLACE_TCL  = $(PROJECT_FLOW)/place.tcl
 export POST_RESIZE_TCL        = $(PROJECT_FLOW)/place.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_FLOW)/place.tcl
 
+# SCAN AND CLOCK TREE
+# Before the tree, the scan chains are stitched and the SRAM clock pins held
+# off it; after it, the SRAM pins go back on the tree, the SDC is read again,
+# and timing is repaired at both corners (flow/cts_post.tcl).
+export PROJECT_FLOW
+export PROJECT_SDC        = $(PROJECT_FLOW)/gju.sdc
+export SCAN_CHAINS_FILE   = $(WORK_HOME)/scan_chains.txt
+export PRE_CTS_TCL        = $(PROJECT_FLOW)/cts_pre.tcl
+export POST_CTS_TCL       = $(PROJECT_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST       = BUFx12_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 5
+
+# ROUTING AND FINISHING
+# Timing is repaired once after the tree. The routed database gets its own
+# ECO stage, so global routing does not repair again.
+export SKIP_INCREMENTAL_REPAIR = 1
+# The staging macro has no layout in the kit.
+export GDS_ALLOW_EMPTY = fake.*
+
 # The flow does not list hook scripts as prerequisites of their stages.
 FLOW_RESULTS = $(WORK_HOME)/results/asap7/gju/$(or $(FLOW_VARIANT),base)
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(PROJECT_FLOW)/floorplan.tcl $(PROJECT_FLOW)/pins.tcl \
   $(PROJECT_FLOW)/scan_swap.tcl $(PROJECT_FLOW)/rc.tcl $(PROJECT_FLOW)/gju.sdc $(wildcard constraints/*.sdc)
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(PROJECT_FLOW)/place.tcl
+$(FLOW_RESULTS)/4_1_cts.odb: $(PROJECT_FLOW)/cts_pre.tcl $(PROJECT_FLOW)/cts_post.tcl $(PROJECT_FLOW)/scan_stitch.tcl
 $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil: $(PROJECT_FLOW)/synth_bind.tcl $(PROJECT_FLOW)/gju_icg_asap7.v

@@ -1,4 +1,4 @@
-include = "signoff/gju.limits.toml"
+include = ["signoff/gju.limits.toml", "signoff/gju.sources.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,0 +1,324 @@
+# SCAN STITCHING
+# Sourced before the clock tree, on the placed database. Every scan flop goes
+# into one of 16 chains, stitched by location:
+#  - The core-clock flops are sorted bottom to top and cut into 16 horizontal
+#    bands of equal length. Inside a band the chain runs in columns, west to
+#    east, up one column and down the next.
+#  - The 51 APB-clock flops lead the chain whose band holds them. A low-level
+#    lockup latch on the APB clock follows them, ahead of the first core flop,
+#    so that the core flop's clock may arrive after the APB flop's.
+#  - A synchronizer's second stage always follows its first stage, so no
+#    chain ends on a first stage and no first stage drives any other flop.
+# Chain i runs from scan_in[i] to scan_out[i]. SDFH has only QN, so each flop
+# inverts the shifted data; the shift test counts the inversions.
+# The chain order is written to $::env(SCAN_CHAINS_FILE), one line per chain
+# element: chain, position, clock, instance.
+
+namespace eval gju_scan {
+  variable chain_count 16
+  variable column_width 2.16
+  variable latch_master DLLx1_ASAP7_75t_L
+}
+
+proc gju_scan::clock_root { iterm } {
+  # Follows a clock pin's net back through buffers, inverters and clock gates
+  # to the port that drives it.
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    if { $net eq "NULL" } {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver $other
+        break
+      }
+    }
+    if { $driver eq "" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next ""
+    foreach pin {CLK A} {
+      set input [$inst findITerm $pin]
+      if { $input ne "NULL" } {
+        set next [$input getNet]
+        break
+      }
+    }
+    if { $next eq "" } {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc gju_scan::center { inst } {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
+    [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+}
+
+proc gju_scan::order_columns { units column_width } {
+  # units: list of {x y names}. Columns west to east, alternately upward and
+  # downward.
+  set keyed {}
+  foreach unit $units {
+    lassign $unit x y
+    set column [expr { int(floor($x / $column_width)) }]
+    set key [expr { $column % 2 == 0 ? $y : -$y }]
+    lappend keyed [list $column $key $unit]
+  }
+  # lsort is a merge sort, so the second sort keeps the first order inside a column.
+  set sorted [lsort -real -index 1 $keyed]
+  set sorted [lsort -integer -index 0 $sorted]
+  return [lmap entry $sorted { lindex $entry 2 }]
+}
+
+proc gju_scan::stitch { } {
+  variable chain_count
+  variable column_width
+  variable latch_master
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+
+  # FLOPS BY CLOCK
+  set core {}
+  set apb {}
+  set unknown {}
+  array set by_name {}
+  foreach inst [$block getInsts] {
+    if { ![string match SDF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set root [clock_root [$inst findITerm CLK]]
+    set by_name([$inst getName]) $inst
+    switch -- $root {
+      clk { lappend core $inst }
+      pclk { lappend apb $inst }
+      default { lappend unknown "[$inst getName] ($root)" }
+    }
+  }
+  if { [llength $unknown] > 0 } {
+    error "Scan: [llength $unknown] flops with no clock port: [lrange $unknown 0 9]"
+  }
+  set total [expr { [llength $core] + [llength $apb] }]
+  puts "Scan: $total scan flops, [llength $core] on clk and [llength $apb] on pclk"
+
+  # SYNCHRONIZER PAIRS
+  # The second stage rides with its first stage as one unit.
+  array set second_of {}
+  array set is_second {}
+  foreach name [array names by_name] {
+    if { [regexp {^(.*)\.first_stage\$_DFF_P_$} $name -> prefix] } {
+      set partner "$prefix.q\$_DFF_P_"
+      if { ![info exists by_name($partner)] } {
+        error "Scan: synchronizer $name has no second stage $partner"
+      }
+      set second_of($name) $partner
+      set is_second($partner) 1
+    }
+  }
+  puts "Scan: [array size second_of] synchronizer pairs kept together"
+
+  proc units_of { insts second_ref is_second_ref } {
+    upvar $second_ref second_of
+    upvar $is_second_ref is_second
+    set units {}
+    foreach inst $insts {
+      set name [$inst getName]
+      if { [info exists is_second($name)] } {
+        continue
+      }
+      lassign [gju_scan::center $inst] x y
+      set names [list $name]
+      if { [info exists second_of($name)] } {
+        lappend names $second_of($name)
+      }
+      lappend units [list $x $y $names]
+    }
+    return $units
+  }
+  set core_units [units_of $core second_of is_second]
+  set apb_units [units_of $apb second_of is_second]
+
+  # CHAIN LENGTHS
+  set base [expr { $total / $chain_count }]
+  set extra [expr { $total % $chain_count }]
+  set lengths {}
+  for { set i 0 } { $i < $chain_count } { incr i } {
+    lappend lengths [expr { $base + ($i < $extra ? 1 : 0) }]
+  }
+
+  # The APB flops join the band that holds their mean height.
+  set apb_y 0.0
+  foreach unit $apb_units {
+    set apb_y [expr { $apb_y + [lindex $unit 1] }]
+  }
+  set apb_y [expr { $apb_y / max(1, [llength $apb_units]) }]
+  set sorted [lsort -real -index 1 [lsort -real -index 0 $core_units]]
+  set seen 0
+  set apb_chain [expr { $chain_count - 1 }]
+  set limit 0
+  for { set i 0 } { $i < $chain_count } { incr i } {
+    incr limit [lindex $lengths $i]
+    set index [expr { min($limit, [llength $sorted]) - 1 }]
+    if { [lindex $sorted $index 1] >= $apb_y } {
+      set apb_chain $i
+      break
+    }
+  }
+
+  # BANDS
+  set chains {}
+  set position 0
+  for { set i 0 } { $i < $chain_count } { incr i } {
+    set want [lindex $lengths $i]
+    if { $i == $apb_chain } {
+      incr want -[llength $apb]
+    }
+    set band {}
+    set count 0
+    while { $count < $want && $position < [llength $sorted] } {
+      set unit [lindex $sorted $position]
+      lappend band $unit
+      incr count [llength [lindex $unit 2]]
+      incr position
+    }
+    if { $i == $chain_count - 1 } {
+      while { $position < [llength $sorted] } {
+        lappend band [lindex $sorted $position]
+        incr position
+      }
+    }
+    lappend chains $band
+  }
+
+  # STITCHING
+  set latch_lib_master [$db findMaster $latch_master]
+  if { $latch_lib_master eq "NULL" } {
+    error "Scan: lockup latch $latch_master is not in the libraries"
+  }
+  set ground [$block findNet VSS]
+  set out [open $::env(SCAN_CHAINS_FILE) w]
+  set lengths_made {}
+  for { set i 0 } { $i < $chain_count } { incr i } {
+    set elements {}
+    if { $i == $apb_chain } {
+      foreach unit [order_columns $apb_units $column_width] {
+        foreach name [lindex $unit 2] {
+          lappend elements [list pclk $by_name($name)]
+        }
+      }
+      lappend elements [list latch ""]
+    }
+    foreach unit [order_columns [lindex $chains $i] $column_width] {
+      foreach name [lindex $unit 2] {
+        lappend elements [list clk $by_name($name)]
+      }
+    }
+
+    set scan_in [$block findBTerm "scan_in\[$i\]"]
+    set scan_out [$block findBTerm "scan_out\[$i\]"]
+    if { $scan_in eq "NULL" || $scan_out eq "NULL" } {
+      error "Scan: no port scan_in\[$i\] or scan_out\[$i\]"
+    }
+    set previous [$scan_in getNet]
+    set previous_inst ""
+    set flops 0
+    set index 0
+    foreach element $elements {
+      lassign $element clock inst
+      if { $clock eq "latch" } {
+        # Lockup latch: clocked by the last APB flop's clock, open while it is
+        # low, so it holds the APB chain's bit through the core clock's edge.
+        set inst [odb::dbInst_create $block $latch_lib_master "scan_lockup_$i"]
+        [$inst findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+        [$inst findITerm D] connect $previous
+        lassign [$previous_inst getLocation] x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set output [odb::dbNet_create $block "scan_lockup_${i}_q"]
+        [$inst findITerm Q] connect $output
+        puts $out "$i $index pclk_lockup [$inst getName]"
+        set previous $output
+        set previous_inst $inst
+        incr index
+        continue
+      }
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set qn [$inst findITerm QN]
+      set net [$qn getNet]
+      if { $net eq "NULL" } {
+        set net [odb::dbNet_create $block "scan_chain_${i}_$index"]
+        $qn connect $net
+      }
+      puts $out "$i $index $clock [$inst getName]"
+      set previous $net
+      set previous_inst $inst
+      incr flops
+      incr index
+    }
+
+    # The port leaves its tie-off net for the last flop's output.
+    set old [$scan_out getNet]
+    $scan_out disconnect
+    foreach iterm [$old getITerms] {
+      set tie [$iterm getInst]
+      if { [string match TIE* [[$tie getMaster] getName]] } {
+        set others 0
+        foreach other [$old getITerms] {
+          if { $other ne $iterm } {
+            incr others
+          }
+        }
+        if { $others == 0 } {
+          odb::dbInst_destroy $tie
+        }
+      }
+    }
+    if { [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0 } {
+      odb::dbNet_destroy $old
+    }
+    # A buffer drives the port from the chain, on a net of the port's name.
+    set port_net [$block findNet [$scan_out getName]]
+    if { $port_net eq "NULL" } {
+      set port_net [odb::dbNet_create $block [$scan_out getName]]
+    } elseif { [llength [$port_net getITerms]] > 0 } {
+      error "Scan: net [$port_net getName] still has cells on it"
+    }
+    $scan_out connect $port_net
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$i"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    lassign [$previous_inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend lengths_made $flops
+  }
+  close $out
+
+  set shortest [tcl::mathfunc::min {*}$lengths_made]
+  set longest [tcl::mathfunc::max {*}$lengths_made]
+  puts "Scan: 16 chains of $shortest to $longest flops: $lengths_made"
+  if { $longest - $shortest > 2 } {
+    error "Scan: chain lengths differ by more than two flops"
+  }
+  set sum [tcl::mathop::+ {*}$lengths_made]
+  if { $sum != $total } {
+    error "Scan: $sum flops stitched of $total"
+  }
+  global_connect
+}
+
+gju_scan::stitch
