@@ -118,7 +118,7 @@ clean-flow:
 # .ci/run calls these one by one, with ci-flow in the background.
 RTL_FILES = $(shell python3 flow/design_files.py design.json)
 
-.PHONY: ci-function unit xcheck ci-early ci-check-floorplan
+.PHONY: ci-function unit xcheck latency ci-early ci-check-floorplan
 
 ci-function:
 	signoff run signoff/gju.toml --only lock,design,bench,mutants --out build/signoff/function -j 8
@@ -132,6 +132,11 @@ xcheck:
 	  models/fakeram_256x64.v models/fakeregfile_128x64.v $(RTL_FILES)
 	vvp -n build/xcheck/xcheck.vvp | tee build/xcheck/xcheck.log
 	grep -q "XCHECK PASS" build/xcheck/xcheck.log
+
+# Latency from level-B read address to the result port, from the bench built
+# with its design probes.
+latency:
+	sh scripts/latency_bench.sh build/latency
 
 ci-early:
 	signoff run signoff/gju.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early -j 8

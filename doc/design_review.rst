@@ -50,8 +50,9 @@ with the fix now in the specification and the test or run that covers it. Bench 
      - serious
      - The holds are budgeted, read data is registered once at the leaf input, the record register drives the
        port, and the join's look-ahead closes segments a stage early.
-     - Latency budget in the specification. Bound checked in ``model/level_b_schedule.py`` and the
-       unit benches. Port-level check still to be written (listed in ``signoff/pending``).
+     - Latency budget in the specification. Bound checked in ``model/level_b_schedule.py``, the unit benches, and
+       at the port by the top-level testbench built with ``GJU_DESIGN_PROBES`` (``make latency``), which times every
+       record less its waits. That build reads the design's internal registers, so the sign-off build leaves it out.
    * - 6
      - ``res_last`` on a run's last record would hold a record for up to 250 cycles until the run is known to end.
      - serious

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/gju/base/1_synth.v"
+synth = "build/flow/results/asap7/gju/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/gju/base/6_final.odb"
 gds = "build/flow/results/asap7/gju/base/6_final.gds"
 
@@ -56,6 +56,16 @@ name = "apb_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
 
 # SCAN
 [[inserted]]

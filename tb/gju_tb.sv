@@ -573,6 +573,307 @@ module gju_tb;
     first_dim_cycle = -1;
   endtask
 
+`ifdef GJU_DESIGN_PROBES
+  // LATENCY
+  // Built only with GJU_DESIGN_PROBES, because the tracker reads registers inside the design that neither a netlist
+  // nor the flattened mutant build keeps. The sign-off build of the bench stays at the ports.
+  //
+  // Each record is timed from the level-B read address of the row that ends its key's segment to its transfer at the
+  // port. Earlier rows of the key wait for that row, and unmatched rows send no record. The cycles in which the row
+  // waits are subtracted and the remainder must stay within the bound, so a row that waits nowhere (uncontended) is
+  // held to the bound itself. A row waits:
+  //   behind an earlier beat of its lane, at its head while shown and not taken, or before its run is released
+  //   in the merge unit's feedback register beyond one cycle
+  //   in the tree output register while the join is not ready
+  //   in the join beat register while the back end holds, the table rows are unresolved or the next beat is missing
+  //   in the join output and segment registers while the back end holds
+  //   in the result queue behind another entry, and at the port while res_ready is low
+  // A released beat at the front of its lane that is not shown yet counts as latency, so a lost bypass or an added
+  // register shows in the remainder.
+  localparam int LATENCY_LIMIT = 10;
+  localparam int TRACKED_LANES = 2;              // one merge unit between the lane heads and tree_beat
+
+  typedef struct {
+    bit timed;
+    bit [63:0] row;
+    longint read_cycle;
+    longint taken_cycle;
+    int waits;
+  } timed_row_t;
+
+  typedef struct {
+    bit [255:0] rows;
+    longint read_cycle;
+    longint arrival_cycle;
+    bit parity;
+    int unseen;
+  } fetched_beat_t;
+
+  typedef struct {
+    bit present;
+    longint emitted_cycle;
+    timed_row_t rows [4];
+  } tracked_beat_t;
+
+  typedef struct {
+    bit trailer;
+    bit [31:0] key;
+    timed_row_t row;
+  } result_entry_t;
+
+  typedef struct {
+    longint cycle;
+    bit [3:0] lane;
+  } level_b_read_t;
+
+  level_b_read_t level_b_reads [$];
+  fetched_beat_t lane_beats [4][$];
+  timed_row_t merge_rows [$];
+  tracked_beat_t tree_slot;
+  tracked_beat_t join_slot;
+  tracked_beat_t join_output_slot;
+  tracked_beat_t segment_slot;
+  result_entry_t result_entries [$];
+  int set_reads [2];
+  bit set_released [2];
+
+  int latency_records = 0;
+  int uncontended_records = 0;
+  int latency_worst = 0;
+  int uncontended_worst = 0;
+  bit track_lost = 1'b0;
+  timed_row_t untimed;
+
+  task automatic lose_track(input string message);
+    if (!track_lost)
+      report_error($sformatf("latency tracker: %s", message));
+    track_lost = 1'b1;
+  endtask
+
+  task automatic flush_latency();
+    level_b_reads.delete();
+    for (int lane = 0; lane < 4; lane++)
+      lane_beats[lane].delete();
+    merge_rows.delete();
+    tree_slot.present = 1'b0;
+    join_slot.present = 1'b0;
+    join_output_slot.present = 1'b0;
+    segment_slot.present = 1'b0;
+    result_entries.delete();
+    for (int set = 0; set < 2; set++) begin
+      set_reads[set] = 0;
+      set_released[set] = 1'b0;
+    end
+  endtask
+
+  task automatic add_beat_waits(inout tracked_beat_t beat, input int cycles);
+    for (int row = 0; row < TRACKED_LANES; row++)
+      beat.rows[row].waits += cycles;
+  endtask
+
+  task automatic time_record(input result_entry_t entry);
+    longint latency;
+    longint remainder;
+    if (track_lost)
+      return;
+    latency = cycle - entry.row.read_cycle;
+    remainder = latency - entry.row.waits;
+    latency_records++;
+    if (remainder > latency_worst)
+      latency_worst = remainder;
+    if (entry.row.waits == 0) begin
+      uncontended_records++;
+      if (latency > uncontended_worst)
+        uncontended_worst = latency;
+    end
+    if (remainder > LATENCY_LIMIT)
+      report_error($sformatf("record of key %h read at cycle %0d: latency %0d less %0d waits is %0d, bound %0d",
+                             entry.key, entry.row.read_cycle, latency, entry.row.waits, remainder, LATENCY_LIMIT));
+  endtask
+
+  task automatic track_latency(input bit in_reset);
+    bit [255:0] beat;
+    bit [255:0] mask;
+    bit [63:0] row;
+    bit read_set;
+    int beat_bits;
+    int found;
+    int lane;
+    tracked_beat_t emitted;
+    fetched_beat_t front;
+
+    if (in_reset || !armed || lanes != TRACKED_LANES) begin
+      flush_latency();
+      return;
+    end
+    beat_bits = 64 * TRACKED_LANES;
+    mask = ~(256'(-1) << beat_bits);
+
+    if (dut.tree_valid !== tree_slot.present || dut.u_join.beat_valid !== join_slot.present
+        || dut.join_valid !== join_output_slot.present || dut.u_reducer.segment_valid !== segment_slot.present)
+      lose_track($sformatf("beats out of step: tree %b join %b join output %b segment %b", dut.tree_valid,
+                           dut.u_join.beat_valid, dut.join_valid, dut.u_reducer.segment_valid));
+
+    // Result port
+    for (int index = 0; index < result_entries.size(); index++) begin
+      if (index > 0 || (res_valid && !res_ready))
+        result_entries[index].row.waits++;
+    end
+    if (res_valid && res_ready) begin
+      if (result_entries.size() == 0) begin
+        lose_track("a result beat left that never entered the queue");
+      end else begin
+        if (res_data[255] !== result_entries[0].trailer
+            || (!result_entries[0].trailer && res_data[31:0] !== result_entries[0].key))
+          lose_track($sformatf("port carries %s, tracked key %h trailer %b", describe({res_last, res_data}),
+                               result_entries[0].key, result_entries[0].trailer));
+        else if (!result_entries[0].trailer)
+          time_record(result_entries[0]);
+        void'(result_entries.pop_front());
+      end
+    end
+
+    // Join output and segment registers
+    if (dut.back_end_hold) begin
+      add_beat_waits(join_output_slot, 1);
+      add_beat_waits(segment_slot, 1);
+    end else begin
+      for (int record = 0; record < TRACKED_LANES; record++) begin
+        if (dut.record_valid[record]) begin
+          if (!segment_slot.present || !segment_slot.rows[record].timed)
+            lose_track($sformatf("record of key %h from a row that was never read", dut.record_key[32*record +: 32]));
+          result_entries.push_back('{trailer: 1'b0, key: dut.record_key[32*record +: 32],
+                                     row: segment_slot.rows[record]});
+        end
+      end
+      if (dut.trailer_valid)
+        result_entries.push_back('{trailer: 1'b1, key: '0, row: untimed});
+      segment_slot = join_output_slot;
+      join_output_slot.present = 1'b0;
+    end
+
+    // Join beat register
+    if (join_slot.present) begin
+      if (dut.u_join.retire_beat) begin
+        join_output_slot = join_slot;
+        join_slot.present = 1'b0;
+      end else if (dut.back_end_hold || dut.u_join.discard || !dut.u_join.all_resolved
+                   || (!dut.tree_valid && !dut.u_join.last_beat)) begin
+        add_beat_waits(join_slot, 1);
+      end
+    end
+
+    // Tree output register
+    if (dut.tree_valid && dut.tree_ready) begin
+      add_beat_waits(tree_slot, int'(cycle - tree_slot.emitted_cycle - 1));
+      join_slot = tree_slot;
+      tree_slot.present = 1'b0;
+    end
+
+    // Level-B reads and set release
+    if (dut.u_level_b.address_valid) begin
+      read_set = dut.u_level_b.address_set;
+      for (int index = 0; index < TRACKED_LANES; index++)
+        if (dut.u_level_b.address_lane[index])
+          level_b_reads.push_back('{cycle: cycle, lane: 4'(index)});
+      set_reads[read_set]++;
+      if (set_reads[read_set] == 5 * TRACKED_LANES)
+        set_released[read_set] = 1'b1;
+      if (set_reads[read_set] == RUN_ROWS / TRACKED_LANES) begin
+        set_reads[read_set] = 0;
+        set_released[!read_set] = 1'b0;
+      end
+    end
+    if (dut.u_level_b.released !== {set_released[1], set_released[0]})
+      lose_track($sformatf("level-B release %b, expected %b after %0d and %0d reads", dut.u_level_b.released,
+                           {set_released[1], set_released[0]}, set_reads[1], set_reads[0]));
+
+    // Level-B read data
+    if (dut.u_level_b.data_valid) begin
+      lane = -1;
+      for (int index = 0; index < TRACKED_LANES; index++)
+        if (dut.u_level_b.data_lane[index])
+          lane = index;
+      if (level_b_reads.size() == 0 || lane < 0 || level_b_reads[0].lane != lane) begin
+        lose_track("level-B read data without its read address");
+      end else begin
+        beat = 256'(dut.u_level_b.arrival_rows >> (lane * beat_bits)) & mask;
+        lane_beats[lane].push_back('{rows: beat, read_cycle: level_b_reads[0].cycle, arrival_cycle: cycle,
+                                     parity: dut.u_level_b.data_set, unseen: 0});
+        void'(level_b_reads.pop_front());
+      end
+    end
+
+    // Lane heads
+    for (lane = 0; lane < TRACKED_LANES; lane++) begin
+      if (lane_beats[lane].size() > 0) begin
+        front = lane_beats[lane][0];
+        if (set_released[front.parity] && !dut.head_valid[lane])
+          lane_beats[lane][0].unseen++;
+      end
+      if (dut.head_pop[lane]) begin
+        beat = 256'(dut.head_beat >> (lane * beat_bits)) & mask;
+        if (lane_beats[lane].size() == 0 || beat !== lane_beats[lane][0].rows) begin
+          lose_track($sformatf("lane %0d head %h is not the beat read next", lane, beat));
+        end else begin
+          front = lane_beats[lane].pop_front();
+          for (int position = 0; position < TRACKED_LANES; position++) begin
+            row = front.rows[64 * position +: 64];
+            if (row[63:32] != RESERVED_KEY)
+              merge_rows.push_back('{timed: 1'b1, row: row, read_cycle: front.read_cycle, taken_cycle: cycle,
+                                     waits: int'(cycle - front.arrival_cycle) - front.unseen});
+          end
+        end
+      end
+    end
+
+    // Merge unit output
+    if (dut.u_merge_tree.root_emit) begin
+      beat = 256'(dut.u_merge_tree.root_beat) & mask;
+      emitted.present = 1'b1;
+      emitted.emitted_cycle = cycle;
+      for (int position = 0; position < TRACKED_LANES; position++) begin
+        row = beat[64 * position +: 64];
+        emitted.rows[position] = '{timed: 1'b0, row: row, read_cycle: 0, taken_cycle: 0, waits: 0};
+        if (row[63:32] != RESERVED_KEY) begin
+          found = -1;
+          for (int index = 0; index < merge_rows.size() && found < 0; index++)
+            if (merge_rows[index].row == row)
+              found = index;
+          if (found < 0) begin
+            lose_track($sformatf("row %h left the merge unit without being taken", row));
+          end else begin
+            emitted.rows[position] = merge_rows[found];
+            if (cycle - merge_rows[found].taken_cycle > 1)
+              emitted.rows[position].waits += int'(cycle - merge_rows[found].taken_cycle - 1);
+            merge_rows.delete(found);
+          end
+        end
+      end
+      tree_slot = emitted;
+    end
+  endtask
+
+  task automatic report_latency(input bit figure);
+    if (lanes != TRACKED_LANES) begin
+      report_error($sformatf("latency tracker follows one merge unit, the design has %0d lanes", lanes));
+      return;
+    end
+    if (uncontended_records == 0)
+      $display("latency: %0d records timed, none without a wait, longest less waits %0d cycles", latency_records,
+               latency_worst);
+    else
+      $display("latency: %0d records timed, %0d without a wait (longest %0d cycles), longest less waits %0d cycles",
+               latency_records, uncontended_records, uncontended_worst, latency_worst);
+    if (figure) begin
+      if (latency_records == 0)
+        report_error("latency: no record was timed");
+      else
+        $display("FIGURE latency_max_cycles %0d", latency_worst);
+    end
+  endtask
+`endif
+
   // MONITOR
   // Each falling edge samples what the design sees at the next rising edge, cycle being that edge's number. The
   // bench keeps its own copy of the core reset synchronizer, so that it knows in which cycles the reset is in effect
@@ -614,6 +915,10 @@ module gju_tb;
       build_expected();
       match_results();
     end
+
+`ifdef GJU_DESIGN_PROBES
+    track_latency(in_reset);
+`endif
 
     if (sync_first && !sync_second)
       reset_end_cycle = cycle;
@@ -1996,6 +2301,7 @@ module gju_tb;
     expect_register(BIST_CYCLES_ADDRESS, 32'h0, "BIST_CYCLES after reset");
     accepted_bist(1'b1);
     apb_read(BIST_CYCLES_ADDRESS, 1'b0, cycles);
+    $display("FIGURE bist_cycles %0d", cycles);
 
     // Refused with a run inside the input
     for (int run = 0; run < 3; run++)
@@ -2152,6 +2458,11 @@ module gju_tb;
       report_error($sformatf("unknown test %s", test_name));
 
     $display("test %s: %0d runs, %0d records, %0d cycles", test_name, total_trailers, total_records, cycle);
+`ifdef GJU_DESIGN_PROBES
+    report_latency(test_name == "workload");
+`else
+    $display("latency: not timed, the bench was built without GJU_DESIGN_PROBES");
+`endif
     finish_bench();
   end
 
