@@ -143,3 +143,6 @@ ci-early:
 
 ci-check-floorplan:
 	FLOW_GLOBAL=1 FLOW_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# PROJECT CHECKS
+include checks/targets.mk
