@@ -121,7 +121,7 @@ RTL_FILES = $(shell python3 flow/design_files.py design.json)
 .PHONY: ci-function unit xcheck latency ci-early ci-check-floorplan
 
 ci-function:
-	signoff run signoff/gju.toml --only lock,design,bench,mutants --out build/signoff/function -j 8
+	signoff run signoff/gju.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
 
 unit:
 	sh tb/unit/run.sh
@@ -146,3 +146,4 @@ ci-check-floorplan:
 
 # PROJECT CHECKS
 include checks/targets.mk
+include checks/gatesim.mk

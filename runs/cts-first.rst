@@ -1,0 +1,76 @@
+First clock tree: clock-gate enables, SRAM clock loads and scan hold
+=====================================================================
+
+The first two clock-tree runs started from the placed database of ``d4596d1`` (the RTL of ``b13906f``), with the
+chains stitched before the tree (``flow/scan_stitch.tcl``) and the SRAM clock pins held off the tree and hung on tree
+nets afterwards (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``). ``clock_tree_synthesis`` used ``BUFx12_ASAP7_75t_L``
+only, with clock wires estimated on M5. Both ran eight threads.
+
+Clock-gate enables
+------------------
+
+Right after the tree, 3,447 endpoints failed setup at the slow corner, against 720 with ideal clocks. The worst were
+the enables of the merge units' slot clock gates:
+
+::
+
+    0* | 0 | 0 | 0 | 0 | 0 | +0.0% | -184.666 | -194390.3 | -103146.8 | 3447 | g_lane\[1\].u_lane.u_merge_16.g_slot\[15\].u_slot_gate.u_icg/ENA
+
+The tree builder puts the 258 clock gates on a tree of their own (``Clock net "clk" for macros has 258 sinks``, depth
+5) and the 10,575 ungated sinks on another (depth 7 to 8), then builds a subtree of depth 3 under each gate and
+balances the leaves. A gate's clock pin therefore arrives about 200 ps before the registers that launch its enable,
+which is the gate's own delay plus its subtree. A trial tree with larger sink clusters (40 sinks, 40 um) left the
+gated subtrees at depth 3 and changed nothing. Swapping the gates from ``ICGx2_ASAP7_75t_R`` to
+``ICGx3_ASAP7_75t_L`` (``flow/cts_pre.tcl``) took the worst enable from -185 to -162 ps.
+
+The first run's repair then stalled at -44.3 ps after 220 moves, on the lane head array's compare path, and ran on
+without changing slack. It was stopped. The second run bounds setup repair and runs hold repair on its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - After the tree (slow corner, placement parasitics)
+     - Setup WNS, ps
+     - Setup TNS, ns
+     - Failing endpoints
+   * - Before repair
+     - -162.0
+     - -102.0
+     - 3,430
+   * - After setup repair (822 resized, 77 buffers, 45 minutes)
+     - -17.3
+     - -0.26
+     - 44
+
+SRAM clock loads and hold
+-------------------------
+
+Hold repair found 11,108 endpoints failing at the fast corner, inserted 12,431 buffers and stopped at -75.7 ps
+(``RSZ-0064``). A fast-corner report of the result (``4_cts.odb``, placement parasitics) shows the cause on the worst
+path, a scan hop:
+
+::
+
+     2    1.3   14.3   29.8  260.2 v g_lane[1].u_lane.queue_second_row[29]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    ...
+    20   93.3   30.9   23.0  254.8 ^ clkbuf_6_47__f_clk_regs/Y (BUFx12_ASAP7_75t_L)
+    13   10.1   15.3   77.3  332.1 ^ clkbuf_leaf_622_clk_regs/Y (BUFx12_ASAP7_75t_L)
+                             -66.3   slack (VIOLATED)
+
+Each SRAM clock pin loads 25 fF, and ``flow/cts_post.tcl`` had hung the pins straight on tree nets. The net of
+``clkbuf_6_47`` carried both clock pins of staging macro 1 (93 fF in all), so every leaf below it arrived about 80 ps
+late, and paths into those leaves failed hold while paths out of them failed setup. The dimension input's registers
+(``u_dim_input.in_beat``, -49 ps hold from the port) and level-B bank 2's write data (-43 ps) sit under such nets too.
+The second cause is the chain order. The chains were stitched before the tree, so neighbours in a chain often hang on
+different leaves, and every such hop needs as much hold margin as the skew between them.
+
+Fixes for the next tree, in ``flow/cts_post.tcl`` and ``flow/scan_stitch.tcl``:
+
+- Each SRAM clock pin gets a ``BUFx4_ASAP7_75t_L`` of its own beside it, fed from the tapped tree net, so the tree
+  keeps its loads. The buffer's 20 ps comes off the tap's target arrival.
+- The chains are stitched after the tree, with flops on one clock leaf following each other. The bands, the chain
+  lengths, the APB flops, the lockup latch and the synchronizer pairs stay as before.
+
+The database of the second run (``4_cts.odb``, 143,006 cells with the hold buffers) went on to routing as it was, so
+that the first routed database and a whole sign-off run show every other class of miss.
