@@ -147,3 +147,19 @@ ci-check-floorplan:
 # PROJECT CHECKS
 include checks/targets.mk
 include checks/gatesim.mk
+
+# SIGN-OFF
+# Rebuilds every result that is out of date, runs the sign-off command on the
+# final database in every mode, then the project's own checks. Every step
+# runs even after a failure, and the target fails if any step did.
+SIGNOFF_OUT = build/signoff/gju
+.PHONY: signoff
+signoff: finish latency
+	@failed=0; \
+	signoff run signoff/gju.toml --out $(SIGNOFF_OUT) -j 8 || failed=1; \
+	$(MAKE) --no-print-directory check-targets ODB=$(FLOW_RESULTS)/6_final.odb BENCH_REPORT=$(SIGNOFF_OUT)/report.json || failed=1; \
+	$(MAKE) --no-print-directory scan-shift || failed=1; \
+	$(MAKE) --no-print-directory -j 2 bist-netlist || failed=1; \
+	$(MAKE) --no-print-directory xcheck || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "make signoff: a step failed"; fi; \
+	exit $$failed

@@ -235,6 +235,25 @@ chains, each from ``scan_in[i]`` to ``scan_out[i]``, and they differ in length b
 The order of every chain goes to ``build/flow/scan_chains.txt`` (chain, position, clock, instance), which the shift
 simulation reads. The first stitching gave 10 chains of 1,932 flops and 6 of 1,931 (30,906 flops in all).
 
+Clock tree
+----------
+
+The tree is built after placement by the flow's ``clock_tree_synthesis`` from the ``clk`` pin on the west edge, with
+``BUFx12_ASAP7_75t_L`` only and clock wires estimated on M5. The tool builds its own H-tree from that root, with the
+258 clock gates on one branch and the ungated registers on another, and balances the leaves. It does not build the
+trunk into the south band with one branch per channel that the plan drew, and we have not built that trunk by hand.
+
+- Before the tree, ``flow/cts_pre.tcl`` takes the 20 SRAM clock pins off ``clk``, so that the tool does not give them
+  a tree of their own, and swaps every clock gate to ``ICGx3_ASAP7_75t_L``. A gate's clock pin arrives a gate delay and
+  a subtree ahead of its registers, so its enable path has the least time in the block.
+- After the tree, ``flow/cts_post.tcl`` hangs each SRAM clock pin on the ungated tree net within 60 um whose arrival is
+  nearest to 50 ps before the mean arrival at the registers within 30 um of the pin. It then reads the SDC again, so
+  that port budgets count from the registers' mean arrival, and repairs setup and hold at both corners.
+
+``make clock-report`` (``flow/clock_report.tcl``) gives the insertion delay and skew per channel and per quarter of
+the south band at the slow corner, and each SRAM clock pin's lead over its registers. ``runs/cts-first.rst`` records
+the first trees and what they taught.
+
 Checks
 ------
 

@@ -72,5 +72,25 @@ Fixes for the next tree, in ``flow/cts_post.tcl`` and ``flow/scan_stitch.tcl``:
 - The chains are stitched after the tree, with flops on one clock leaf following each other. The bands, the chain
   lengths, the APB flops, the lockup latch and the synchronizer pairs stay as before.
 
+``make clock-report`` on that database (slow corner, placement parasitics, after repair) shows the same thing from
+the tree's side. The SRAM pins came out 3 to 32 ps ahead of their registers rather than 50, and four pins behind
+them (``g_ram_a[4]``, ``g_ram_a[5]`` and both staging macros' ``rclk``, -27 to -47 ps), because each pin's 25 fF slowed
+the very net it was hung on:
+
+::
+
+    region         sinks    min ps   mean ps    max ps  skew ps
+    channel 0       1397     426.4     458.5     480.4     54.0
+    channel 1       1867     410.5     454.1     484.0     73.5
+    channel 2       2235     404.1     458.7     498.2     94.1
+    channel 3       1435     417.2     456.3     490.2     72.9
+    south 0         4971     414.2     445.6     466.8     52.5
+    south 1         7001     399.4     432.2     470.7     71.3
+    south 2         7021     398.9     428.1     479.2     80.3
+    south 3         4928     407.6     447.6     526.6    119.0
+    all            30855     398.9     441.4     526.6    127.7
+
+The report lists one clock pin of each staging macro (``rclk``), because the timer returns one clock pin per register.
+
 The database of the second run (``4_cts.odb``, 143,006 cells with the hold buffers) went on to routing as it was, so
 that the first routed database and a whole sign-off run show every other class of miss.
