@@ -21,6 +21,9 @@ ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
 ORFS = $(ORFS_BASE) NUM_CORES=4
 ORFS_LAYOUT = $(ORFS_BASE) NUM_CORES=8
+# Detailed routing holds about 40 GB at eight threads in its first pass, on a
+# 48 GB machine, so it runs at six.
+ORFS_ROUTE = $(ORFS_BASE) NUM_CORES=6
 OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
 # KIT COPIES
@@ -75,10 +78,10 @@ cts:
 	$(ORFS_LAYOUT) cts
 
 route: cts
-	$(ORFS_LAYOUT) route
+	$(ORFS_ROUTE) route
 
 finish: route
-	$(ORFS_LAYOUT) finish
+	$(ORFS_ROUTE) finish
 
 # IR drop feed points for sign-off, where the chip's M8 straps cross the M7
 # straps. The output is committed; run this again when the grid changes.

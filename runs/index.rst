@@ -1,8 +1,10 @@
 Runs
 ====
 
-One row per run that reached a stage worth recording. Slack figures are at the slow corner in the functional mode with
-ideal clocks. Overflow is the global placer's final density overflow, with its weighted routing congestion estimate.
+One row per run that reached a stage worth recording. Slack figures are at the slow corner in the functional mode,
+with ideal clocks up to placement and propagated clocks from the clock tree on; hold is at the fast corner once the
+tree exists. Overflow is the global placer's final density overflow, with its weighted routing congestion estimate,
+and from global routing on the router's total overflow.
 Area is standard cells and macros, taps left out. Each record gives the tool's lines, the diagnosis and what followed.
 
 .. list-table::
@@ -72,3 +74,30 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      -
      - 33,378
      - ``place-lanes2.rst``, ``place-third.rst``
+   * - First clock tree (before ``9fe37cb``), unbounded repair
+     - clock tree, stopped in setup repair
+     - -44.3
+     -
+     -
+     -
+     -
+     -
+     - ``cts-first.rst``
+   * - Second clock tree (``9fe37cb``)
+     - clock tree
+     - -17.3
+     - -0.26
+     - -76.0
+     -
+     -
+     - 35,292
+     - ``cts-first.rst``
+   * - Global routing of the second tree (``9fe37cb``)
+     - global route
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``cts-first.rst``
