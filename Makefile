@@ -150,6 +150,7 @@ ci-check-floorplan:
 # PROJECT CHECKS
 include checks/targets.mk
 include checks/gatesim.mk
+include flow/views.mk
 
 # SIGN-OFF
 # Rebuilds every result that is out of date, runs the sign-off command on the
@@ -164,5 +165,6 @@ signoff: finish latency
 	$(MAKE) --no-print-directory scan-shift || failed=1; \
 	$(MAKE) --no-print-directory -j 2 bist-netlist || failed=1; \
 	$(MAKE) --no-print-directory xcheck || failed=1; \
+	$(MAKE) --no-print-directory views || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "make signoff: a step failed"; fi; \
 	exit $$failed

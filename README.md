@@ -3,40 +3,52 @@
 Archerfish-GJU (`gju`) is the sort-merge groupjoin unit of an analytics accelerator, one per memory channel. It sorts
 probe rows into runs of 1,024 rows, joins each run against a sorted dimension table, and returns count, 64-bit sum,
 minimum and maximum of the probe values for every matched key. It is one flat ASAP7 block at 1.0 GHz with 16
-single-port run-store SRAMs, two 1R1W staging SRAMs, memory BIST and scan flops, built with two sort lanes.
+single-port run-store SRAMs, two 1R1W staging SRAMs, memory BIST and 16 scan chains, built with two sort lanes.
 
 ![Placed block, two lanes](runs/gju_place.png)
 
-The block is **not signed off**. The RTL passes its testbench, and the flow reaches detailed placement, where the
-slow-corner setup slack is 39 ps short of the 1.0 ns clock (within 4% of the period). Clock tree, scan stitching,
-routing, GDS and a whole `signoff` run have not been done.
+The block is **not signed off**. The RTL passes its testbench, coverage and mutant checks, the scan chains are
+stitched and the clock tree is built. Setup at the slow corner is 17 ps short after the tree, and hold at the fast
+corner 76 ps short. Routing, GDS and a whole `signoff` run are the work in progress (`signoff/pending`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | placed WNS -39.2 ps, TNS -5.9 ns, 720 failing endpoints (not met) | `runs/place-lanes2.rst`, third run, commit `b13906f` |
-| Hold, 8 ps uncertainty | SS and FF | SS placed, ideal clocks: +13.7 ps; FF not yet timed | `runs/place-lanes2.rst`, commit `b13906f` |
-| Throughput, cycles per run times lanes | at most 1,024 | 511.94 x 2 = 1,023.9 | bench `+test=workload`, commit `f6f5bc4` |
-| Latency, level-B read address to result port | at most 10 cycles | at most 5 + 4 = 9 cycles by the cycle models and unit benches, not checked at the ports | `doc/merge_levels.rst`, `doc/join.rst` |
-| Outline | 3:2, long side south, 52% | 308.9 x 205.2 um, aspect 1.505, 52.1% | `runs/place-lanes2.rst`, commit `b13906f` |
-| SLVT share | at most 25% of cells | 14.1% after placement (20.1% after synthesis) | `runs/place-lanes2.rst`, commit `b13906f` |
-| MBIST, March C- on 18 macros | within 20,000 cycles, fail per macro over APB | 2,565 cycles, all 18 pass | bench `+test=bist` |
-| Scan | 16 chains within two flops | scan flops placed, chains not stitched | |
-| Static IR drop | at most 2.5% per rail | not measured | |
-| Signal layers | M1 to M7 | placement only, no routing yet | |
-| Cells | about 48,000 placed (estimate) | 125,182 after synthesis, 123,788 placed | `runs/lanes.rst`, `runs/place-lanes2.rst` |
+| Core clock, SS, 5% OCV, 30 ps uncertainty | 1.0 ns | after the clock tree: WNS -17.3 ps, TNS -0.26 ns, 44 endpoints (not met; placement estimates, not extracted) | `runs/cts-first.rst`, commit `9fe37cb` |
+| Hold, 8 ps uncertainty, FF | 0 ps | after the clock tree: -76.0 ps (not met) | `runs/cts-first.rst`, commit `9fe37cb` |
+| Throughput, cycles per run times lanes | at most 1,024 | 511.94 x 2 = 1,023.9 | `signoff run --only lock,design,bench,coverage,mutants`, commit `f66f351` |
+| Latency, level-B read address to result port | at most 10 cycles | 8 cycles less waits, every record of 11 bench runs | `make latency`, commit `45ac2bc` |
+| Outline | 3:2, long side south, 52% | die 313.2 x 209.5 um, core 308.9 x 205.2 um, aspect 1.505, 52.1% | `make check-targets` on the placed database, commit `f66f351` |
+| SLVT share | at most 25% of cells | 14.1% after placement | `make check-targets`, commit `f66f351` |
+| MBIST, March C- on 18 macros | within 20,000 cycles, fail per macro over APB | 2,565 cycles; a faulty macro is flagged by its own index on RTL and on the clock-tree netlist | bench `+test=bist`; `make bist-netlist`, commit `f63c288` |
+| Scan | 16 chains within two flops | 16 chains of 1,931 to 1,932 flops, all shift on the clock-tree netlist | `make scan-shift`, commit `f63c288` |
+| Coverage | lines and branches at least 90% | lines 99.7%, branches 99.5% | `signoff run --only coverage`, commit `f66f351` |
+| Static IR drop | at most 2.5% per rail | not measured yet | |
+| Signal layers | M2 to M7 | global routing on M2 to M7 with no overflow; detailed routing not finished | `runs/cts-first.rst` |
+| Cells | about 48,000 placed (estimate) | 125,182 after synthesis, 143,024 after the tree with 12,431 hold buffers | `runs/lanes.rst`, `runs/cts-first.rst` |
+
+Figures at the clock tree and before rest on the placement estimate of wire parasitics and on the SRAMs' typical-only
+Liberty, so they are estimates.
+
+## RTL freeze
+
+The RTL is frozen at commit `b13906f` (2026-12-20), the last commit that changed `rtl/`, with the outline of the
+first layout: die 313.2 x 209.52 um, core 308.88 x 205.2 um. Later RTL changes need a reason from a report, a review or
+a failing test, named in the commit. The first such change already has its report: the lane head array's compare path
+misses by 32 to 44 ps after the tree (`runs/place-third.rst`, `runs/cts-first.rst`).
 
 ## Status
 
 Closed: the specification and review table (`doc/`), the reference and cycle models (`model/`), the full RTL at two
-lanes with its unit benches, the top-level testbench (11 runs, all passing), constraints for the three modes, and the
-flow through placement on the designed floorplan.
+lanes with its unit benches, the top-level testbench (11 runs, all passing), coverage, mutants, constraints for the
+three modes, the flow through placement on the designed floorplan, scan stitching, and the clock tree with the SRAM
+clocks fed ahead of their registers.
 
-Open, each with its reason in `signoff/pending`: the last 39 ps of placed setup slack (the lane's NEXT-rank refill and
-the BIST start rule's path from `dim_valid`), the clock tree, scan stitching, routing, GDS and every layout,
-timing and deck check of `signoff`, the port-level latency check, and the gap between the synthesized size and the
-48,000-cell estimate. The block is flat, so flat timing across a hierarchy does not apply.
+Open, each with its reason in `signoff/pending`: setup and hold after the tree, detailed routing, GDS and every layout,
+timing and deck check of `signoff`, and the gap between the synthesized size and the 48,000-cell estimate. The tree is
+the tool's own H-tree from the west-edge root, not the planned trunk with a branch per channel. The block is flat, so
+flat timing across a hierarchy does not apply.
 
 ## Building
 
@@ -44,17 +56,22 @@ The project needs the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME
 Verilator, Icarus Verilog, KLayout and the `signoff` command, which is the project's sign-off.
 
     .ci/run                      # the continuous-integration checks
-    make place                   # synthesis, floorplan and placement in build/flow
-    make unit                    # unit benches
-    signoff run signoff/gju.toml --only lock,design,bench --out build/signoff/function
+    make place                   # synthesis, floorplan and placement in build/flow (4 threads)
+    make cts route finish        # clock tree, routing and GDS (8 and 6 threads)
+    make signoff                 # rebuild what is out of date, signoff run, and the project's own checks
+    make check-targets scan-shift bist-netlist latency xcheck    # the project's own checks one by one
+    make clock-report            # insertion delay and skew by region
+    make views                   # hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
 
-`build/` may be a link to a cache folder; every result is rebuilt from the committed files.
+`build/` may be a link to a cache folder; every result is rebuilt from the committed files, and a stage runs again
+only when the content of its inputs changed (`scripts/restore_mtimes.py`).
 
 ## Repository
 
 - `rtl/` the design, one module per file; `models/` behavioural SRAM models, good and faulty.
 - `tb/` the testbenches; `model/` the reference model and the cycle models; `tests/cases/` generated test input.
-- `constraints/` one SDC per mode; `flow/` flow settings and Tcl; `scripts/` the floorplan check.
-- `signoff/` the sign-off configuration, the locked limits and the pending list.
+- `constraints/` one SDC per mode; `flow/` flow settings and Tcl; `scripts/` the floorplan check and helpers.
+- `checks/` the project's own checks: targets, scan shift and BIST fault simulation on the netlist.
+- `signoff/` the sign-off configuration, the locked limits, IR feed points and the pending list.
 - `doc/` the specification, interface, floorplan, constraints, design review and integration notes.
 - `runs/` the table of runs and their records.
