@@ -199,8 +199,10 @@ Power grid
 The macros block M1 to M4 only, and their ``VDD`` and ``VSS`` pins are M4 stripes across the whole macro, so the core
 M5 straps run over them and a macro grid adds only the M4 to M5 vias. Vias between M6 and M7 use a cut pitch of
 0.08 um, because the default array puts cuts 34 nm apart and the rules ask for 45 nm. Nothing of the block is drawn on
-M8 or M9, which belong to the chip grid, and the M7 straps are where the chip's M8 straps land. Static IR drop has not
-been analyzed yet.
+M8 or M9, which belong to the chip grid, and the M7 straps are where the chip's M8 straps land. Static IR drop is judged
+with feed points where an assumed chip M8 strap pair every 25 um crosses the M7 straps (VDD at 12.5 um plus steps of
+25 um, VSS 1.6 um above it). ``make power-sources`` writes them from the floorplan database to
+``signoff/gju.sources.toml``, 232 for each rail. The drop itself has not been measured yet.
 
 Routing layers
 --------------

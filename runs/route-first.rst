@@ -1,0 +1,35 @@
+First routing: global route and the router's memory
+====================================================
+
+Routing started from the second clock tree (``runs/cts-first.rst``, commit ``9fe37cb``), with the flow's incremental
+repair after global routing switched off (``SKIP_INCREMENTAL_REPAIR``), because the tree's repair is the last one
+before the ECO stage on the routed database.
+
+Global routing
+--------------
+
+Global routing took 6 minutes and left no overflow on any layer. The block is far from congested: M2 and M3 carry
+most of the demand and M7 almost none.
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1298615        534768           41.18%             0 /  0 /  0
+    M3             1833493        646433           35.26%             0 /  0 /  0
+    M4             1417619        424180           29.92%             0 /  0 /  0
+    M5             1472632        151581           10.29%             0 /  0 /  0
+    M6             1032479        135415           13.12%             0 /  0 /  0
+    M7             1077462          5384            0.50%             0 /  0 /  0
+    Total          8132300       1897761           23.34%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1382862 um
+    [INFO GRT-0014] Routed nets: 142298
+
+Detailed routing memory
+-----------------------
+
+At eight threads the router's first pass grew to 32 GB by 20% of the block (``Completing 20% with 0 violations``,
+``memory = 32169.73 (MB)``) and was still growing by about 1.5 GB a minute, with 6 GB left on the 48 GB machine. It
+was stopped before the kernel did it. At six threads it grew the same way, by about 1.2 GB a minute, to 39.7 GB at
+20% of the block, and then held there through the rest of the pass. The growth does not follow the thread count, so
+the route target runs at six threads for the time it saves nothing, and a 24 GB swap file was added to the machine
+for this run as a guard. Pin access before routing took 20 minutes at both thread counts.
