@@ -30,6 +30,5 @@ Detailed routing memory
 At eight threads the router's first pass grew to 32 GB by 20% of the block (``Completing 20% with 0 violations``,
 ``memory = 32169.73 (MB)``) and was still growing by about 1.5 GB a minute, with 6 GB left on the 48 GB machine. It
 was stopped before the kernel did it. At six threads it grew the same way, by about 1.2 GB a minute, to 39.7 GB at
-20% of the block, and then held there through the rest of the pass. The growth does not follow the thread count, so
-the route target runs at six threads for the time it saves nothing, and a 24 GB swap file was added to the machine
-for this run as a guard. Pin access before routing took 20 minutes at both thread counts.
+20% of the block, and then held there through the rest of the pass. The growth does not follow the thread count. The route
+target keeps six threads, and a 24 GB swap file was added to the machine for this run as a guard; it stayed unused. Pin access before routing took 20 minutes at both thread counts.
