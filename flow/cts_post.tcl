@@ -1,6 +1,6 @@
 # AFTER THE CLOCK TREE
 # Sourced by the flow's clock tree step once the tree is built and legalized.
-# The SRAM clock pins go back on the tree, the SDC is read again so that port
+# The SRAM clock buffers go on the tree, the SDC is read again so that port
 # budgets follow the tree, and timing is repaired at both corners.
 
 # gju_scan::clock_root comes from the scan stitching before the tree, in
@@ -17,6 +17,9 @@ namespace eval gju_clock {
   variable reach_um 60.0
   # Cost of distance against arrival error, in ps per um.
   variable ps_per_um 0.5
+  # The delay of an SRAM clock pin's own buffer at the slow corner, which
+  # comes off the target.
+  variable buffer_ps 20.0
 }
 
 proc gju_clock::point { iterm } {
@@ -59,6 +62,7 @@ proc gju_clock::hang_macros { } {
   variable radius_um
   variable reach_um
   variable ps_per_um
+  variable buffer_ps
   set block [ord::get_db_block]
 
   # Register clock pins on the core clock, with their arrival.
@@ -96,7 +100,7 @@ proc gju_clock::hang_macros { } {
 
   set report {}
   foreach entry $::gju_macro_clock_pins {
-    lassign $entry inst_name pin_name old_net
+    lassign $entry inst_name pin_name buffer_name
     set inst [$block findInst $inst_name]
     set iterm [$inst findITerm $pin_name]
     lassign [point $iterm] px py
@@ -113,7 +117,7 @@ proc gju_clock::hang_macros { } {
       error "Clock: no interface registers within $radius_um um of $inst_name/$pin_name"
     }
     set mean [expr { $sum / $count }]
-    set target [expr { $mean - $lead_ps }]
+    set target [expr { $mean - $lead_ps - $buffer_ps }]
     set best ""
     set best_cost 1e30
     foreach tap $taps {
@@ -132,7 +136,8 @@ proc gju_clock::hang_macros { } {
       error "Clock: no tree buffer within $reach_um um of $inst_name/$pin_name"
     }
     lassign $best x y arrival net name
-    $iterm connect $net
+    set buffer [$block findInst [lindex $entry 2]]
+    [$buffer findITerm A] connect $net
     lappend report [format "%-40s %-5s registers %4d at %6.1f ps, fed from %s at %6.1f ps, %5.1f um away" \
       $inst_name $pin_name $count $mean $name $arrival [expr { hypot($x - $px, $y - $py) }]]
   }
@@ -143,6 +148,7 @@ proc gju_clock::hang_macros { } {
 
 gju_clock::hang_macros
 global_connect
+
 
 # The SDC again, now that the tree is built: port budgets count from the
 # registers' mean clock arrival.

@@ -1,13 +1,18 @@
 # BEFORE THE CLOCK TREE
 # Sourced by the flow's clock tree step on the placed database.
 
-# Scan chains, stitched by location.
+# Scan chains, stitched by location and clock net.
 source $::env(PROJECT_FLOW)/scan_stitch.tcl
+gju_scan::stitch
 
 # The SRAM clock pins leave the core clock net, so that the tree builder does
-# not put them on a macro tree of their own. The step after the tree hangs each
-# on a tree net that arrives about 50 ps ahead of its interface registers.
+# not put them on a macro tree of their own. Each gets a buffer of its own
+# beside it, since a pin loads 25 fF. The step after the tree feeds each
+# buffer from a tree net that arrives about 50 ps ahead of the interface
+# registers.
 set ::gju_macro_clock_pins {}
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -17,8 +22,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
       continue
     }
-    lappend ::gju_macro_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
+    set buffer_name "clkbuf_macro_[llength $::gju_macro_clock_pins]"
+    lappend ::gju_macro_clock_pins [list [$inst getName] $pin $buffer_name]
     $iterm disconnect
+    set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+    set output [odb::dbNet_create $block "${buffer_name}_out"]
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    set box [$iterm getBBox]
+    $buffer setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    $buffer setPlacementStatus PLACED
   }
 }
 puts "Clock: [llength $::gju_macro_clock_pins] SRAM clock pins held off the tree"

@@ -1,12 +1,15 @@
 # SCAN STITCHING
-# Sourced before the clock tree, on the placed database. Every scan flop goes
-# into one of 16 chains, stitched by location:
+# gju_scan::stitch runs before the clock tree, on the placed database. Every
+# scan flop goes into one of 16 chains, stitched by location and clock net:
 #  - The core-clock flops are sorted bottom to top and cut into 16 horizontal
-#    bands of equal length. Inside a band the chain runs in columns, west to
-#    east, up one column and down the next.
-#  - The 51 APB-clock flops lead the chain whose band holds them. A low-level
-#    lockup latch on the APB clock follows them, ahead of the first core flop,
-#    so that the core flop's clock may arrive after the APB flop's.
+#    bands of equal length. Inside a band, flops behind one clock gate follow
+#    each other, so that a hop rarely crosses from one gated subtree to
+#    another, where the skew is largest. The gated nets are visited in
+#    columns by their centers, west to east, up one column and down the next,
+#    and the flops of each net in the same way.
+#  - The 51 APB-clock flops lead the chain of the band that holds them. A
+#    low-level lockup latch on the APB clock follows them, ahead of the first
+#    core flop, so that the core flop's clock may arrive after the APB flop's.
 #  - A synchronizer's second stage always follows its first stage, so no
 #    chain ends on a first stage and no first stage drives any other flop.
 # Chain i runs from scan_in[i] to scan_out[i]. SDFH has only QN, so each flop
@@ -67,9 +70,8 @@ proc gju_scan::center { inst } {
     [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
 }
 
-proc gju_scan::order_columns { units column_width } {
-  # units: list of {x y names}. Columns west to east, alternately upward and
-  # downward.
+proc gju_scan::serpentine { units column_width } {
+  # Columns west to east, alternately upward and downward.
   set keyed {}
   foreach unit $units {
     lassign $unit x y
@@ -81,6 +83,28 @@ proc gju_scan::order_columns { units column_width } {
   set sorted [lsort -real -index 1 $keyed]
   set sorted [lsort -integer -index 0 $sorted]
   return [lmap entry $sorted { lindex $entry 2 }]
+}
+
+proc gju_scan::order_columns { units column_width } {
+  # units: list of {x y names clock_net}. Flops on one clock net follow each
+  # other in a serpentine of their own, and the nets are visited in a
+  # serpentine of their centers.
+  array set members {}
+  foreach unit $units {
+    lappend members([lindex $unit 3]) $unit
+  }
+  set centers {}
+  foreach net [array names members] {
+    set count [llength $members($net)]
+    set x [expr { [tcl::mathop::+ 0.0 {*}[lmap unit $members($net) { lindex $unit 0 }]] / $count }]
+    set y [expr { [tcl::mathop::+ 0.0 {*}[lmap unit $members($net) { lindex $unit 1 }]] / $count }]
+    lappend centers [list $x $y $net]
+  }
+  set ordered {}
+  foreach center [serpentine $centers $column_width] {
+    lappend ordered {*}[serpentine $members([lindex $center 2]) $column_width]
+  }
+  return $ordered
 }
 
 proc gju_scan::stitch { } {
@@ -139,11 +163,12 @@ proc gju_scan::stitch { } {
         continue
       }
       lassign [gju_scan::center $inst] x y
+      set leaf [[[$inst findITerm CLK] getNet] getName]
       set names [list $name]
       if { [info exists second_of($name)] } {
         lappend names $second_of($name)
       }
-      lappend units [list $x $y $names]
+      lappend units [list $x $y $names $leaf]
     }
     return $units
   }
@@ -320,5 +345,3 @@ proc gju_scan::stitch { } {
   }
   global_connect
 }
-
-gju_scan::stitch
