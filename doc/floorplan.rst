@@ -224,8 +224,10 @@ Scan chains
 ``flow/scan_stitch.tcl`` stitches the chains on the placed database, just before the clock tree is built. There are 16
 chains, each from ``scan_in[i]`` to ``scan_out[i]``, and they differ in length by one flop at most.
 
-- The core-clock flops are sorted from south to north and cut into 16 bands of equal length. Inside a band the chain
-  runs west to east in columns 2.16 um wide, up one column and down the next, so each hop is a few microns.
+- The core-clock flops are sorted from south to north and cut into 16 bands of equal length. Inside a band, the flops
+  behind one clock gate follow each other, so that a hop seldom crosses from one gated subtree to another, where the
+  skew between neighbours is largest. The gated nets are visited in columns 2.16 um wide by their centres, west to
+  east, up one column and down the next, and the flops of each net in the same way.
 - The 51 APB-clock flops lead the chain of the band at their mean height. A ``DLLx1`` lockup latch on ``pclk``, open
   while the clock is low, follows the last of them and feeds the first core flop. It holds the APB flop's bit through
   the core clock's rising edge, so the two trees may be skewed by up to half a shift period.
@@ -245,12 +247,14 @@ The tree is built after placement by the flow's ``clock_tree_synthesis`` from th
 258 clock gates on one branch and the ungated registers on another, and balances the leaves. It does not build the
 trunk into the south band with one branch per channel that the plan drew, and we have not built that trunk by hand.
 
-- Before the tree, ``flow/cts_pre.tcl`` takes the 20 SRAM clock pins off ``clk``, so that the tool does not give them
-  a tree of their own, and swaps every clock gate to ``ICGx3_ASAP7_75t_L``. A gate's clock pin arrives a gate delay and
-  a subtree ahead of its registers, so its enable path has the least time in the block.
-- After the tree, ``flow/cts_post.tcl`` hangs each SRAM clock pin on the ungated tree net within 60 um whose arrival is
-  nearest to 50 ps before the mean arrival at the registers within 30 um of the pin. It then reads the SDC again, so
-  that port budgets count from the registers' mean arrival, and repairs setup and hold at both corners.
+- Before the tree, ``flow/cts_pre.tcl`` stitches the chains, takes the 20 SRAM clock pins off ``clk`` so that the
+  tool does not give them a tree of their own, and puts a ``BUFx4_ASAP7_75t_L`` beside each, because a pin loads
+  25 fF. It also swaps every clock gate to ``ICGx3_ASAP7_75t_L``. A gate's clock pin arrives a gate delay and a subtree
+  ahead of its registers, so its enable path has the least time in the block.
+- After the tree, ``flow/cts_post.tcl`` feeds each SRAM clock buffer from the ungated tree net within 60 um whose
+  arrival is nearest to 70 ps before the mean arrival at the registers within 30 um of the pin, so that the pin
+  itself leads by about 50 ps once the buffer's 20 ps is counted. It then reads the SDC again, so that port budgets
+  count from the registers' mean arrival, and repairs setup and hold at both corners.
 
 ``make clock-report`` (``flow/clock_report.tcl``) gives the insertion delay and skew per channel and per quarter of
 the south band at the slow corner, and each SRAM clock pin's lead over its registers. ``runs/cts-first.rst`` records

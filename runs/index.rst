@@ -101,3 +101,12 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      -
      -
      - ``cts-first.rst``
+   * - Detailed routing of the second tree (``7c09988``)
+     - detailed route, stopped at 50% of the first pass
+     -
+     -
+     -
+     - 0
+     - 15,597 (first pass, at 50%)
+     -
+     - ``route-first.rst``

@@ -32,3 +32,32 @@ At eight threads the router's first pass grew to 32 GB by 20% of the block (``Co
 was stopped before the kernel did it. At six threads it grew the same way, by about 1.2 GB a minute, to 39.7 GB at
 20% of the block, and then held there through the rest of the pass. The growth does not follow the thread count. The route
 target keeps six threads, and a 24 GB swap file was added to the machine for this run as a guard; it stayed unused. Pin access before routing took 20 minutes at both thread counts.
+
+The first pass at six threads, as the router reported it:
+
+::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 0 violations.
+        elapsed time = 00:08:04, memory = 17273.42 (MB).
+        Completing 20% with 0 violations.
+        elapsed time = 00:16:09, memory = 31985.71 (MB).
+        Completing 30% with 15597 violations.
+        elapsed time = 00:27:40, memory = 38707.75 (MB).
+        Completing 40% with 15597 violations.
+        elapsed time = 00:45:14, memory = 38567.90 (MB).
+        Completing 50% with 15597 violations.
+        elapsed time = 00:59:58, memory = 43183.79 (MB).
+
+The pass slowed from 8 minutes per tenth of the block to 15 and then more than 20 in the middle of the block, where
+the channels and the south band meet, and the process reached 44.5 GB. At that rate the first pass alone would have
+taken about three hours, and the later passes would not have ended within the working session, so routing was
+stopped at 50% of the first pass and no routed database exists. The time went instead into a third clock tree with
+the fixes of ``runs/cts-first.rst`` (SRAM clock buffers, chains grouped by clock net), which also removes most of the
+12,431 hold buffers that the router would otherwise have to route.
+
+What this means for the next routing run:
+
+- Detailed routing of this block needs about 45 GB and several hours, so it must start early in a working session
+  and run alone on the machine.
+- The 24 GB swap file guards against the peak. It is set up by hand on the machine and is not part of the flow.
