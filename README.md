@@ -8,8 +8,10 @@ single-port run-store SRAMs, two 1R1W staging SRAMs, memory BIST and 16 scan cha
 ![Placed block, two lanes](runs/gju_place.png)
 
 The block is **not signed off**. The RTL passes its testbench, coverage and mutant checks, the scan chains are
-stitched and the clock tree is built. Setup at the slow corner is 17 ps short after the tree, and hold at the fast
-corner 76 ps short. Routing, GDS and a whole `signoff` run are the work in progress (`signoff/pending`).
+stitched and the clock tree is built. Setup at the slow corner is 17 ps short after the second tree, and hold at the
+fast corner 76 ps short. Global routing has no overflow, but the first detailed routing was stopped halfway through
+its first pass (about 45 GB and three hours a pass, `runs/route-first.rst`), so no routed database, GDS or whole
+`signoff` run exists yet (`signoff/pending`).
 
 ## Targets and results
 
@@ -25,7 +27,7 @@ corner 76 ps short. Routing, GDS and a whole `signoff` run are the work in progr
 | Scan | 16 chains within two flops | 16 chains of 1,931 to 1,932 flops, all shift on the clock-tree netlist | `make scan-shift`, commit `f63c288` |
 | Coverage | lines and branches at least 90% | lines 99.7%, branches 99.5% | `signoff run --only coverage`, commit `f66f351` |
 | Static IR drop | at most 2.5% per rail | not measured yet | |
-| Signal layers | M2 to M7 | global routing on M2 to M7 with no overflow; detailed routing not finished | `runs/cts-first.rst` |
+| Signal layers | M2 to M7 | global routing on M2 to M7 with no overflow; detailed routing stopped at half of its first pass | `runs/route-first.rst`, commit `7c09988` |
 | Cells | about 48,000 placed (estimate) | 125,182 after synthesis, 143,024 after the tree with 12,431 hold buffers | `runs/lanes.rst`, `runs/cts-first.rst` |
 
 Figures at the clock tree and before rest on the placement estimate of wire parasitics and on the SRAMs' typical-only
@@ -46,7 +48,9 @@ three modes, the flow through placement on the designed floorplan, scan stitchin
 clocks fed ahead of their registers.
 
 Open, each with its reason in `signoff/pending`: setup and hold after the tree, detailed routing, GDS and every layout,
-timing and deck check of `signoff`, and the gap between the synthesized size and the 48,000-cell estimate. The tree is
+timing and deck check of `signoff`, and the gap between the synthesized size and the 48,000-cell estimate. The third
+clock tree, with a buffer beside each SRAM clock pin and the chains grouped by clock net, was started from the same
+placement to remove the hold misses that the SRAM clock loads caused (`runs/cts-first.rst`). The tree is
 the tool's own H-tree from the west-edge root, not the planned trunk with a branch per channel. The block is flat, so
 flat timing across a hierarchy does not apply.
 
