@@ -37,7 +37,7 @@ $(FLOW_KIT)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	mkdir -p $(@D)
 	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 
-.PHONY: synth synth-units floorplan place place-reports cts route finish clock-report power-sources ci-flow check-floorplan clean-flow
+.PHONY: synth synth-units floorplan place place-reports cts route finish tree-reports clock-report power-sources ci-flow check-floorplan clean-flow
 
 # SYNTHESIS
 synth:
@@ -89,11 +89,22 @@ power-sources:
 	FLOW_ODB=$(FLOW_RESULTS)/2_floorplan.odb FLOW_SOURCES=signoff/gju.sources.toml \
 	  $(OPENROAD) scripts/power_sources.tcl
 
+# Timing of a database after the tree at the slow corner, with global-route
+# parasitics where the database is routed globally.
+TREE_ODB = $(FLOW_RESULTS)/5_1_grt.odb
+tree-reports: $(KIT_SEQ)
+	mkdir -p $(FLOW_WORK)/tree
+	for mode in $(MODES); do \
+	  FLOW_MODE=$$mode FLOW_TREE=1 FLOW_GLOBAL_ROUTE=1 FLOW_ODB=$(TREE_ODB) FLOW_OUT=$(FLOW_WORK)/tree \
+	    $(OPENROAD) flow/report_timing.tcl > $(FLOW_WORK)/tree/timing_$$mode.log 2>&1 || exit 1; \
+	  tail -n 1 $(FLOW_WORK)/tree/timing_$$mode.log; \
+	done
+
 # Insertion delay and skew by floorplan region, and the SRAM clock lead.
 CLOCK_ODB = $(FLOW_RESULTS)/4_1_cts.odb
 clock-report: $(KIT_SEQ)
 	mkdir -p $(FLOW_WORK)/clock
-	FLOW_MODE=func FLOW_ODB=$(CLOCK_ODB) FLOW_OUT=$(FLOW_WORK)/clock \
+	FLOW_MODE=func FLOW_TREE=1 FLOW_ODB=$(CLOCK_ODB) FLOW_OUT=$(FLOW_WORK)/clock \
 	  $(OPENROAD) flow/clock_report.tcl > $(FLOW_WORK)/clock/clock_report.log 2>&1
 	cat $(FLOW_WORK)/clock/clock_report.txt
 

@@ -1,16 +1,8 @@
 # CLOCK TREE BY REGION
 # Insertion delay and skew of the core clock at the slow corner, per floorplan
 # region, and the lead of each SRAM clock pin over its interface registers.
+# The Makefile sets FLOW_TREE, so that the clocks are propagated.
 source [file dirname [info script]]/load_slow.tcl
-set ::clock_tree_built 1
-read_sdc constraints/gju_func.sdc
-set_propagated_clock [all_clocks]
-source [file dirname [info script]]/rc.tcl
-if { [info exists ::env(FLOW_SPEF)] } {
-  read_spef $::env(FLOW_SPEF)
-} else {
-  estimate_parasitics -placement
-}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -86,9 +86,12 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 5
 
 # ROUTING AND FINISHING
-# Timing is repaired once after the tree. The routed database gets its own
-# ECO stage, so global routing does not repair again.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired again with global-route parasitics, which put the second
+# tree's setup slack at -150 ps against -17 ps from placement estimates. The
+# pass covers the worst fifth of the failing endpoints and skips the last
+# gasp, to bound its run time.
+export TNS_END_PERCENT = 20
+export SKIP_LAST_GASP  = 1
 # The staging macro has no layout in the kit.
 export GDS_ALLOW_EMPTY = fake.*
 

@@ -25,6 +25,18 @@ set sdc constraints/gju_$mode.sdc
 if { [info exists ::env(FLOW_SDC)] } {
   set sdc $::env(FLOW_SDC)
 }
+# Once the tree exists, the SDC propagates the clocks and counts port budgets
+# from the registers' mean arrival.
+if { [info exists ::env(FLOW_TREE)] } {
+  set ::clock_tree_built 1
+}
 tee -file $out/sdc_$mode.log [list read_sdc $sdc]
 source [file dirname [info script]]/rc.tcl
-estimate_parasitics -placement
+if { [info exists ::env(FLOW_TREE)] } {
+  set_propagated_clock [all_clocks]
+}
+if { [info exists ::env(FLOW_GLOBAL_ROUTE)] } {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}

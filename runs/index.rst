@@ -92,11 +92,11 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      -
      - 35,292
      - ``cts-first.rst``
-   * - Global routing of the second tree (``9fe37cb``)
+   * - Global routing of the second tree (``9fe37cb``), no repair
      - global route
-     -
-     -
-     -
+     - -149.5
+     - -107.3
+     - -116.4 (SS)
      - 0
      -
      -

@@ -24,6 +24,30 @@ most of the demand and M7 almost none.
     [INFO GRT-0018] Total wirelength: 1382862 um
     [INFO GRT-0014] Routed nets: 142298
 
+Timing with global-route parasitics
+-----------------------------------
+
+``make tree-reports`` (``flow/report_timing.tcl`` with propagated clocks and ``estimate_parasitics
+-global_routing``) on this database gave a far worse picture than the tree's placement estimates:
+
+::
+
+    MODE func slow: setup WNS -149.5 ps, TNS -107301.6 ps, 3043 failing endpoints, hold WNS -116.4 ps
+
+    -149.5   1836  g_lane[*].u_lane -> g_lane[*].u_lane
+     -67.0     81  u_result -> u_result
+     -66.8    165  probe_valid -> u_input
+     -59.3    852  g_ram_a[*].u_ram -> g_lane[*].u_lane
+     -55.0      2  u_join -> u_level_b
+
+The worst path runs from ``g_lane[1].u_lane.landing_select[1]`` into the read forecast
+(``u_forecast.g_row[13].g_pair[15].first_ahead``). One stage of it, a ``BUFx3`` driving 11 loads and the
+``OA222x2`` behind it, takes 274 ps, most of it in the wire, which the placement estimate had put far lower. The
+estimate uses one resistance per layer, while the router puts much of the lane logic's wiring on M2 and M3. The path
+also sees 62 ps of clock skew, less 40 ps of common path. Because the tree's repair works from the placement estimate,
+global routing must repair again: the flow now does, over the worst fifth of the failing endpoints
+(``TNS_END_PERCENT``), without the last gasp, which bounds its run time.
+
 Detailed routing memory
 -----------------------
 
