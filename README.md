@@ -8,8 +8,8 @@ single-port run-store SRAMs, two 1R1W staging SRAMs, memory BIST and 16 scan cha
 ![Placed block, two lanes](runs/gju_place.png)
 
 The block is **not signed off**. The RTL passes its testbench, coverage and mutant checks, the scan chains are
-stitched and the clock tree is built. Setup at the slow corner is 17 ps short after the second tree, and hold at the
-fast corner 76 ps short. Global routing has no overflow, but the first detailed routing was stopped halfway through
+stitched and the clock tree is built. After the second tree, setup at the slow corner is 17 ps short by placement
+estimates and 150 ps short by global-route parasitics, and hold at the fast corner is 76 ps short. Global routing has no overflow, but the first detailed routing was stopped halfway through
 its first pass (about 45 GB and three hours a pass, `runs/route-first.rst`), so no routed database, GDS or whole
 `signoff` run exists yet (`signoff/pending`).
 
@@ -17,7 +17,7 @@ its first pass (about 45 GB and three hours a pass, `runs/route-first.rst`), so 
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, SS, 5% OCV, 30 ps uncertainty | 1.0 ns | after the clock tree: WNS -17.3 ps, TNS -0.26 ns, 44 endpoints (not met; placement estimates, not extracted) | `runs/cts-first.rst`, commit `9fe37cb` |
+| Core clock, SS, 5% OCV, 30 ps uncertainty | 1.0 ns | second clock tree: WNS -17.3 ps with placement estimates, -149.5 ps (TNS -107.3 ns, 3,043 endpoints) with global-route parasitics and no repair after the tree (not met; not extracted) | `runs/cts-first.rst`, `runs/route-first.rst`, commit `9fe37cb` |
 | Hold, 8 ps uncertainty, FF | 0 ps | after the clock tree: -76.0 ps (not met) | `runs/cts-first.rst`, commit `9fe37cb` |
 | Throughput, cycles per run times lanes | at most 1,024 | 511.94 x 2 = 1,023.9 | `signoff run --only lock,design,bench,coverage,mutants`, commit `f66f351` |
 | Latency, level-B read address to result port | at most 10 cycles | 8 cycles less waits, every record of 11 bench runs | `make latency`, commit `45ac2bc` |
@@ -65,6 +65,7 @@ Verilator, Icarus Verilog, KLayout and the `signoff` command, which is the proje
     make signoff                 # rebuild what is out of date, signoff run, and the project's own checks
     make check-targets scan-shift bist-netlist latency xcheck    # the project's own checks one by one
     make clock-report            # insertion delay and skew by region
+    make tree-reports            # timing after the tree, with global-route parasitics
     make views                   # hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files, and a stage runs again
