@@ -92,5 +92,44 @@ the very net it was hung on:
 
 The report lists one clock pin of each staging macro (``rclk``), because the timer returns one clock pin per register.
 
+Third tree
+----------
+
+The third run (``e25ef69``, the same placement) put a ``BUFx4_ASAP7_75t_L`` beside each SRAM clock pin before the
+tree, fed it after the tree from a net chosen 70 ps ahead of the interface registers, and stitched the chains with the
+flops of one clock net together. Setup repair ended where the second run's did; hold repair had a seventh of the work
+and finished with margin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - After repair (slow setup, fast hold, placement parasitics)
+     - Second tree (``9fe37cb``)
+     - Third tree (``e25ef69``)
+   * - Setup WNS, TNS, failing endpoints
+     - -17.3 ps, -0.26 ns, 44
+     - -17.3 ps, -0.21 ns, 59
+   * - Hold endpoints failing before hold repair
+     - 11,108
+     - 1,649
+   * - Hold buffers, hold WNS after repair
+     - 12,431, -76.0 ps
+     - 4,995, +4.9 ps
+   * - Instances (taps left out), cell and macro area
+     - 143,024, 35,292 um2
+     - 135,604, 34,751 um2
+   * - Core-clock skew, all registers (``make clock-report``)
+     - 127.7 ps
+     - 102.2 ps
+
+The SRAM clock pins still do not lead their registers by 50 ps. ``make clock-report`` gives leads of 5 to 25 ps for
+twelve pins and lags of 1 to 70 ps for six, the worst at ``g_ram_b[2]`` (pin at 536.6 ps, registers at 466.3 ps).
+The tap is chosen by the arrival at its driver's output, but the buffer hangs at the far end of a leaf net that also
+drives its own registers, 31 um away in that case, and the wire and the buffer's slow input add about 130 ps. The next
+tree should pick the tap by the arrival at the buffer's own input, measured after connecting it, or drive each SRAM
+buffer from a branch net higher in the tree.
+
 The database of the second run (``4_cts.odb``, 143,006 cells with the hold buffers) went on to routing as it was, so
-that the first routed database and a whole sign-off run show every other class of miss.
+that the first routed database and a whole sign-off run would show every other class of miss. That routing was stopped
+(``runs/route-first.rst``), and the third tree goes on to global routing instead.

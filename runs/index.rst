@@ -110,3 +110,12 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      - 15,597 (first pass, at 50%)
      -
      - ``route-first.rst``
+   * - Third clock tree (``e25ef69``), SRAM clock buffers, chains by clock net
+     - clock tree
+     - -17.3
+     - -0.21
+     - +4.9
+     -
+     -
+     - 34,751
+     - ``cts-first.rst``
