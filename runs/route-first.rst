@@ -85,3 +85,26 @@ What this means for the next routing run:
 - Detailed routing of this block needs about 45 GB and several hours, so it must start early in a working session
   and run alone on the machine.
 - The 24 GB swap file guards against the peak. It is set up by hand on the machine and is not part of the flow.
+
+Global routing of the third tree
+--------------------------------
+
+The third tree (``e25ef69``) routed globally with no overflow either, but with 27% more demand and 23% more wire:
+
+::
+
+    M2             1298615        608138           46.83%             0 /  0 /  0
+    M3             1833493        757793           41.33%             0 /  0 /  0
+    M4             1417619        536244           37.83%             0 /  0 /  0
+    M5             1472632        265396           18.02%             0 /  0 /  0
+    M6             1032479        220188           21.33%             0 /  0 /  0
+    M7             1077462         18507            1.72%             0 /  0 /  0
+    Total          8132300       2406266           29.59%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1704210 um
+
+The placement is the same and the third tree has 7,436 fewer hold buffers, so the 322 mm come from the chain order.
+Grouping the flops of one clock net together makes each chain cross its band once for every gated net, and the
+ungated net's flops are spread over the whole band. The hold buffers that the grouping saved cost far less wire than
+this. The next stitching should go back to the plain serpentine order, which gave the 1,383 mm of the second tree,
+and group only inside a neighbourhood (for example, order by clock net within each column), or order along the
+leaves once the tree exists, in a session of its own.
