@@ -227,7 +227,9 @@ chains, each from ``scan_in[i]`` to ``scan_out[i]``, and they differ in length b
 - The core-clock flops are sorted from south to north and cut into 16 bands of equal length. Inside a band, the flops
   behind one clock gate follow each other, so that a hop seldom crosses from one gated subtree to another, where the
   skew between neighbours is largest. The gated nets are visited in columns 2.16 um wide by their centres, west to
-  east, up one column and down the next, and the flops of each net in the same way.
+  east, up one column and down the next, and the flops of each net in the same way. This order cut the hold buffers
+  of the scan hops from 12,431 to 4,995 but added about 320 mm of wire against a plain serpentine
+  (``runs/route-first.rst``), so it is to be replaced.
 - The 51 APB-clock flops lead the chain of the band at their mean height. A ``DLLx1`` lockup latch on ``pclk``, open
   while the clock is low, follows the last of them and feeds the first core flop. It holds the APB flop's bit through
   the core clock's rising edge, so the two trees may be skewed by up to half a shift period.
