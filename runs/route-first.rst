@@ -108,3 +108,8 @@ ungated net's flops are spread over the whole band. The hold buffers that the gr
 this. The next stitching should go back to the plain serpentine order, which gave the 1,383 mm of the second tree,
 and group only inside a neighbourhood (for example, order by clock net within each column), or order along the
 leaves once the tree exists, in a session of its own.
+
+With global-route parasitics the third tree read -166.3 ps at the slow corner before repair, with 4,484 failing
+endpoints and -257.6 ns of endpoint TNS, the worst again in the lane head array (``u_heads.g_compare[12]``). The
+repair after global routing first added 1,130 buffers on 520 nets for slew and capacitance (18.6 minutes), then
+started on the worst 896 endpoints; by its fiftieth move it was at -113.2 ps.
