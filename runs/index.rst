@@ -119,3 +119,12 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      -
      - 34,751
      - ``cts-first.rst``
+   * - Global routing of the third tree (``0e06670``), with repair
+     - global route, repair not finished
+     - -46.1 (repair under way; -166.3 before)
+     - -32.5 (endpoints)
+     -
+     - 0
+     -
+     -
+     - ``route-first.rst``

@@ -112,4 +112,7 @@ leaves once the tree exists, in a session of its own.
 With global-route parasitics the third tree read -166.3 ps at the slow corner before repair, with 4,484 failing
 endpoints and -257.6 ns of endpoint TNS, the worst again in the lane head array (``u_heads.g_compare[12]``). The
 repair after global routing first added 1,130 buffers on 520 nets for slew and capacitance (18.6 minutes), then
-started on the worst 896 endpoints; by its fiftieth move it was at -113.2 ps.
+started on the worst 896 endpoints; by its fiftieth move it was at -113.2 ps. At move 966 it stood at -46.1 ps and -32.5 ns of
+endpoint TNS, still in its pass over the endpoints, with hold repair and the incremental reroute to follow. The
+working session ended before the stage wrote its database, so the global-route database of the third tree is still
+to be made; the clock-tree database it starts from (``4_cts.odb`` of ``e25ef69``) is kept in the build folder.
