@@ -21,9 +21,9 @@ ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
 ORFS = $(ORFS_BASE) NUM_CORES=4
 ORFS_LAYOUT = $(ORFS_BASE) NUM_CORES=8
-# Detailed routing holds about 40 GB at eight threads in its first pass, on a
-# 48 GB machine, so it runs at six.
-ORFS_ROUTE = $(ORFS_BASE) NUM_CORES=6
+# Routing runs alone on the machine. Detailed routing held about 40 GB in its
+# first pass at six threads, and its memory did not follow the thread count.
+ORFS_ROUTE = $(ORFS_BASE) NUM_CORES=12
 OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
 # KIT COPIES
@@ -37,7 +37,7 @@ $(FLOW_KIT)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	mkdir -p $(@D)
 	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 
-.PHONY: synth synth-units floorplan place place-reports cts route finish tree-reports clock-report power-sources ci-flow check-floorplan clean-flow
+.PHONY: synth synth-units floorplan place place-reports cts route finish picture tree-reports clock-report power-sources ci-flow check-floorplan clean-flow
 
 # SYNTHESIS
 synth:
@@ -82,6 +82,14 @@ route: cts
 
 finish: route
 	$(ORFS_ROUTE) finish
+
+# Layout picture of the final block, from its GDS and database.
+picture: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(FLOW_WORK)/final
+	FLOW_ODB=$(FLOW_RESULTS)/6_final.odb FLOW_BOXES=$(FLOW_WORK)/final/boxes.txt \
+	  $(OPENROAD) flow/picture_boxes.tcl > $(FLOW_WORK)/final/boxes.log
+	klayout -zz -r flow/picture_final.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	  -rd boxes=$(FLOW_WORK)/final/boxes.txt -rd png=$(FLOW_WORK)/final/gju_final.png
 
 # IR drop feed points for sign-off, where the chip's M8 straps cross the M7
 # straps. The output is committed; run this again when the grid changes.

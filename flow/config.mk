@@ -86,12 +86,18 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 5
 
 # ROUTING AND FINISHING
-# Timing is repaired again with global-route parasitics, which put the second
-# tree's setup slack at -150 ps against -17 ps from placement estimates. The
-# pass covers the worst fifth of the failing endpoints and skips the last
-# gasp, to bound its run time.
-export TNS_END_PERCENT = 20
+# Timing is repaired again with global-route parasitics, which put the third
+# tree's setup slack at -166 ps against -17 ps from placement estimates. With
+# the worst fifth of the failing endpoints in scope, the pass reached -46 ps
+# in about 330 moves and then spent 850 more on total slack alone, over half
+# an hour, without moving the worst path. The pass therefore repairs the
+# worst endpoint only and skips the last gasp, to bound its run time.
+export TNS_END_PERCENT = 0
 export SKIP_LAST_GASP  = 1
+# Detailed routing of the second tree took about an hour for half of its first
+# pass. The pass count is bounded so that a run ends with its violations
+# listed rather than being stopped without a database.
+export DETAILED_ROUTE_END_ITERATION = 20
 # The staging macro has no layout in the kit.
 export GDS_ALLOW_EMPTY = fake.*
 

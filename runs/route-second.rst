@@ -1,0 +1,41 @@
+Second routing: the third tree to GDS
+=====================================
+
+Routing of the third clock tree (``runs/cts-first.rst``, ``4_cts.odb`` of ``e25ef69``) with the repair after global
+routing bounded, at twelve threads with the machine otherwise idle (``make route``).
+
+Global routing with repair
+--------------------------
+
+The first attempt in this session ran two copies of the stage side by side for its first 35 minutes: stopping the top
+``make`` left the flow's own ``make`` behind, which went on into global routing while the restarted target began a
+second copy. Both wrote the same log (``tee -a``), so its first part has every line twice, and the stray copy's exit
+moved the log, so the surviving stage ended in ``mv: cannot stat 'build/flow/logs/asap7/gju/base/5_1_grt.tmp.log'``
+after it had written ``5_1_grt.odb`` and ``5_1_grt.sdc``. The stray copy was stopped during its design repair, before
+it wrote anything. Pin access took 22 minutes for each copy, with the two sharing the machine.
+
+The routing itself matched the earlier run of this tree: no overflow, 1,704,210 um of wire.
+
+The repair pass was bounded at the worst endpoint (``TNS_END_PERCENT = 0``), since the earlier run over the worst
+fifth of the endpoints had spent more than half an hour after -46 ps without moving the worst path. The tool's lines:
+
+::
+
+    repair_design: Inserted 1130 buffers in 520 nets, resized 15 instances      (1145 s)
+    [INFO RSZ-0099] Repairing 1 out of 4484 (0.00%) violating endpoints...
+           0* | ... |  -166.289 |  -184722.9 |  -257599.9 |   4484 | g_lane\[1\].u_lane.u_heads.g_compare\[12\].field\[41\...
+        final | ... |   -41.255 |  -175627.4 |   -32155.1 |   2226 | u_input.main_rows\[165\]$_DFF_P_/D
+    [INFO RSZ-0045] Inserted 40 buffers, 1 to split loads.
+    [INFO RSZ-0051] Resized 989 instances: 69 up, 0 up match, 0 down, 920 VT
+    [INFO RSZ-0046] Found 675 endpoints with hold violations.
+            0 | ... | -66.504 | -4840.307 | g_lane[1].u_lane.u_buffer.g_slot[15].row[62]$_DFF_P_/SI
+        final | ... |   5.009 |     0.000 | g_lane[0].u_lane.u_heads.g_compare[10].field[71]$_DFF_P_/SI
+    [INFO RSZ-0032] Inserted 1031 hold buffers.
+    Took 2561 seconds: repair_timing -setup_margin 0 -hold_margin 5 -repair_tns 0 -skip_last_gasp -verbose
+    Elapsed time: 1:40:51[h:]min:sec. ... Peak memory: 6042348KB.
+
+Repairing the worst endpoint alone still brought the endpoint TNS from -257.6 to -32.2 ns and halved the failing
+endpoints, since the worst paths share their lane logic. Its last step swapped the threshold voltage of 920 cells.
+With global-route parasitics, hold failed on 675 endpoints, nearly all scan inputs (``SI``): the chains grouped by clock
+net hop between leaf nets, and the global-route wire moved the leaves' arrivals apart by up to 66 ps. The repair
+added 1,031 hold buffers, each of them more wire for the detailed router.
