@@ -128,3 +128,21 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      -
      -
      - ``route-first.rst``
+   * - Global routing of the third tree (``d08e541``), repair at the worst endpoint
+     - global route
+     - -41.2
+     - -43.7
+     - +5.0 (repair's figure, both corners)
+     - 0
+     -
+     -
+     - ``route-second.rst``
+   * - Detailed routing of the third tree (``d08e541``), twelve threads
+     - detailed route, first pass under way
+     -
+     -
+     -
+     - 0
+     - 41,687 (first pass, at 70%)
+     -
+     - ``route-second.rst``

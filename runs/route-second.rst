@@ -39,3 +39,50 @@ endpoints, since the worst paths share their lane logic. Its last step swapped t
 With global-route parasitics, hold failed on 675 endpoints, nearly all scan inputs (``SI``): the chains grouped by clock
 net hop between leaf nets, and the global-route wire moved the leaves' arrivals apart by up to 66 ps. The repair
 added 1,031 hold buffers, each of them more wire for the detailed router.
+
+``flow/report_timing.tcl`` on ``5_1_grt.odb`` (propagated clocks, global-route parasitics, slow corner, functional
+mode) then read:
+
+::
+
+    MODE func slow: setup WNS -41.2 ps, TNS -43731.1 ps, 2812 failing endpoints, hold WNS 13.9 ps
+
+    max slew: scan_out_buffer_12/Y  320.00  334.85  -14.85 (VIOLATED)  and four more scan_out buffers
+
+The worst path now runs inside the level-B buffer (``u_level_b.u_buffer.g_head[1].count[2]`` to ``room``, 949 ps of
+data against 943 ps of clocked window) with 57 ps of clock skew against it; the next are a lane merge's clock-gate
+enable (``u_merge_8.g_list[1].u_head_gate``, a 35-load buffer and a 24-load AND behind it) and the lane head array.
+The scan output buffers (``BUFx2``) drive the long wires to the west-edge ports at up to 335 ps of slew against the
+320 ps limit.
+
+Detailed routing
+----------------
+
+Detailed routing started from this database at 06:50 UTC, alone on the machine at twelve threads, with the pass count
+bounded at 20 (``DETAILED_ROUTE_END_ITERATION``). Pin access took 12 minutes (20 at six threads before). The first
+pass, as the router reported it:
+
+::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 0 violations.
+        elapsed time = 00:05:32, memory = 19107.05 (MB).
+        Completing 20% with 0 violations.
+        elapsed time = 00:10:36, memory = 33486.58 (MB).
+        Completing 30% with 21610 violations.
+        elapsed time = 00:18:56, memory = 40120.66 (MB).
+        Completing 40% with 21610 violations.
+        elapsed time = 00:29:54, memory = 40147.20 (MB).
+        Completing 50% with 21610 violations.
+        elapsed time = 00:40:22, memory = 44199.71 (MB).
+        Completing 60% with 41687 violations.
+        elapsed time = 00:58:39, memory = 44982.47 (MB).
+        Completing 70% with 41687 violations.
+        elapsed time = 01:12:49, memory = 45890.59 (MB).
+
+Twelve threads took the first half of the pass in 40 minutes against 60 at six, and the memory grew the same way as
+in the first routing, to 40 GB by 30% of the block and on from there. At 46 GB the machine's 47 GB were used up and
+the swap file took 8 GB by 70% of the pass, after which each tenth took longer than 25 minutes. The router does not say which part of the block each tenth covers. The placement
+picture (``runs/place-third.png``) shows the lane logic packed into the band between the SRAM columns while the
+south-west and south-east parts of the core stay nearly empty; whether the slow tenths and the doubled violation
+count lie in that band has not been checked.

@@ -8,18 +8,17 @@ single-port run-store SRAMs, two 1R1W staging SRAMs, memory BIST and 16 scan cha
 ![Placed block, two lanes](runs/gju_place.png)
 
 The block is **not signed off**. The RTL passes its testbench, coverage and mutant checks, the scan chains are
-stitched and the clock tree is built. After the third tree, setup at the slow corner is 17 ps short and hold at the
-fast corner is met, both by placement estimates; with global-route parasitics the second tree read 150 ps short
-before repair, so global routing now repairs again. Global routing has no overflow, but the first detailed routing was stopped halfway through
-its first pass (about 45 GB and three hours a pass, `runs/route-first.rst`), so no routed database, GDS or whole
-`signoff` run exists yet (`signoff/pending`).
+stitched, the clock tree is built and global routing leaves no overflow. With global-route parasitics after the
+repair there, setup at the slow corner is 41 ps short and hold is met. Detailed routing needs about 46 GB and several
+hours for its first pass (`runs/route-first.rst`, `runs/route-second.rst`); at this commit it had not yet written a
+database, so no routed database, GDS or whole `signoff` run exists (`signoff/pending`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, SS, 5% OCV, 30 ps uncertainty | 1.0 ns | third clock tree: WNS -17.3 ps, TNS -0.21 ns with placement estimates; the second tree read -149.5 ps (TNS -107.3 ns) with global-route parasitics before any repair there (not met; not extracted) | `runs/cts-first.rst` (`e25ef69`), `runs/route-first.rst` (`9fe37cb`) |
-| Hold, 8 ps uncertainty, FF | 0 ps | third clock tree: +4.9 ps with 4,995 hold buffers (placement estimates; second tree -76.0 ps) | `runs/cts-first.rst`, commit `e25ef69` |
+| Core clock, SS, 5% OCV, 30 ps uncertainty | 1.0 ns | global routing of the third tree after repair: WNS -41.2 ps, TNS -43.7 ns over 2,812 endpoints (global-route parasitics; not met; not extracted) | `runs/route-second.rst` (`d08e541`) |
+| Hold, 8 ps uncertainty, FF | 0 ps | global routing of the third tree: +5.0 ps over both corners after 1,031 more hold buffers (repair's own figure, global-route parasitics) | `runs/route-second.rst` (`d08e541`) |
 | Throughput, cycles per run times lanes | at most 1,024 | 511.94 x 2 = 1,023.9 | `signoff run --only lock,design,bench,coverage,mutants`, commit `f66f351` |
 | Latency, level-B read address to result port | at most 10 cycles | 8 cycles less waits, every record of 11 bench runs | `make latency`, commit `45ac2bc` |
 | Outline | 3:2, long side south, 52% | die 313.2 x 209.5 um, core 308.9 x 205.2 um, aspect 1.505, 52.1% | `make check-targets` on the placed database, commit `f66f351` |
@@ -28,11 +27,11 @@ its first pass (about 45 GB and three hours a pass, `runs/route-first.rst`), so 
 | Scan | 16 chains within two flops | 16 chains of 1,931 to 1,932 flops, all shift on the clock-tree netlist | `make scan-shift`, commit `f63c288` |
 | Coverage | lines and branches at least 90% | lines 99.7%, branches 99.5% | `signoff run --only coverage`, commit `f66f351` |
 | Static IR drop | at most 2.5% per rail | not measured yet | |
-| Signal layers | M2 to M7 | global routing on M2 to M7 with no overflow; detailed routing stopped at half of its first pass | `runs/route-first.rst`, commit `7c09988` |
+| Signal layers | M2 to M7 | global routing on M2 to M7 with no overflow; detailed routing had not finished its first pass | `runs/route-second.rst` (`d08e541`) |
 | Cells | about 48,000 placed (estimate) | 125,182 after synthesis, 135,604 after the third tree with 4,995 hold buffers | `runs/lanes.rst`, `runs/cts-first.rst`, commit `e25ef69` |
 
-Figures at the clock tree and before rest on the placement estimate of wire parasitics and on the SRAMs' typical-only
-Liberty, so they are estimates.
+Figures at global routing and before rest on estimated wire parasitics (placement or global-route) and on the
+SRAMs' typical-only Liberty, so they are estimates.
 
 ## RTL freeze
 
@@ -48,7 +47,7 @@ lanes with its unit benches, the top-level testbench (11 runs, all passing), cov
 three modes, the flow through placement on the designed floorplan, scan stitching, and the clock tree with the SRAM
 clocks fed ahead of their registers.
 
-Open, each with its reason in `signoff/pending`: setup after the tree, detailed routing, GDS and every layout,
+Open, each with its reason in `signoff/pending`: setup after global routing, detailed routing, GDS and every layout,
 timing and deck check of `signoff`, the SRAM clock lead (5 to 25 ps ahead for twelve pins, up to 70 ps behind for
 six, against the planned 50 ps ahead), and the gap between the synthesized size and the 48,000-cell estimate. The tree is
 the tool's own H-tree from the west-edge root, not the planned trunk with a branch per channel. The block is flat, so
@@ -61,7 +60,7 @@ Verilator, Icarus Verilog, KLayout and the `signoff` command, which is the proje
 
     .ci/run                      # the continuous-integration checks
     make place                   # synthesis, floorplan and placement in build/flow (4 threads)
-    make cts route finish        # clock tree, routing and GDS (8 and 6 threads)
+    make cts route finish        # clock tree (8 threads), routing and GDS (12 threads, alone on the machine)
     make signoff                 # rebuild what is out of date, signoff run, and the project's own checks
     make check-targets scan-shift bist-netlist latency xcheck    # the project's own checks one by one
     make clock-report            # insertion delay and skew by region
