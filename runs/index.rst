@@ -143,6 +143,6 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      -
      -
      - 0
-     - 41,687 (first pass, at 70%)
+     - 56,749 (first pass, at 80%)
      -
      - ``route-second.rst``

@@ -73,8 +73,9 @@ The first pass at six threads, as the router reported it:
         Completing 50% with 15597 violations.
         elapsed time = 00:59:58, memory = 43183.79 (MB).
 
-The pass slowed from 8 minutes per tenth of the block to 15 and then more than 20 in the middle of the block, where
-the channels and the south band meet, and the process reached 44.5 GB. At that rate the first pass alone would have
+The pass slowed from 8 minutes per tenth of its work to 15 and then more than 20, and the process reached 44.5 GB.
+(An earlier version of this record placed the slow tenths in the middle of the block. The router's source, read
+since, hands out its work units in a checkerboard over the whole block, so a tenth of the pass is no region of it.) At that rate the first pass alone would have
 taken about three hours, and the later passes would not have ended within the working session, so routing was
 stopped at 50% of the first pass and no routed database exists. The time went instead into a third clock tree with
 the fixes of ``runs/cts-first.rst`` (SRAM clock buffers, chains grouped by clock net), which also removes most of the

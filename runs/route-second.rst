@@ -81,8 +81,9 @@ pass, as the router reported it:
         elapsed time = 01:12:49, memory = 45890.59 (MB).
 
 Twelve threads took the first half of the pass in 40 minutes against 60 at six, and the memory grew the same way as
-in the first routing, to 40 GB by 30% of the block and on from there. At 46 GB the machine's 47 GB were used up and
-the swap file took 8 GB by 70% of the pass, after which each tenth took longer than 25 minutes. The router does not say which part of the block each tenth covers. The placement
-picture (``runs/place-third.png``) shows the lane logic packed into the band between the SRAM columns while the
-south-west and south-east parts of the core stay nearly empty; whether the slow tenths and the doubled violation
-count lie in that band has not been checked.
+in the first routing, to 40 GB by 30% of the pass and on from there. At 46 GB the machine's 47 GB were used up and
+the swap file took 8 GB by 70% of the pass; the next tenth took 27 minutes (``Completing 80% with 56749 violations``,
+``elapsed time = 01:39:27, memory = 46673.95 (MB)``). The process then ran at ten of its twelve threads with no
+paging traffic, so the pass is slow in its own right and not held up by the swap file. The router hands out its work
+units in a checkerboard over the whole block (``optimizationFlow`` in its source), so each tenth of the pass covers
+the whole block sparsely and the slower tenths are no region of it.
