@@ -138,11 +138,11 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      -
      - ``route-second.rst``
    * - Detailed routing of the third tree (``d08e541``), twelve threads
-     - detailed route, first pass under way
+     - detailed route, stopped in the last tenth of the first pass (48.9 GB, swap-bound)
      -
      -
      -
      - 0
-     - 56,749 (first pass, at 80%)
+     - 56,749 (first pass, at 90%)
      -
      - ``route-second.rst``

@@ -87,3 +87,28 @@ the swap file took 8 GB by 70% of the pass; the next tenth took 27 minutes (``Co
 paging traffic, so the pass is slow in its own right and not held up by the swap file. The router hands out its work
 units in a checkerboard over the whole block (``optimizationFlow`` in its source), so each tenth of the pass covers
 the whole block sparsely and the slower tenths are no region of it.
+
+The last tenth of the pass had not ended after 38 minutes. By then the process held 46 GB of memory and 12 GB of swap,
+ran at 42% of one core against ``kswapd0`` at 75%, and paged about 35 MB/s in each direction (``vmstat``). It had
+become bound by the swap file, with 19 more passes to come after the first, so it could not end within the working
+session, and the router writes nothing before it ends. It was stopped at 2 hours 51 minutes:
+
+::
+
+        Completing 90% with 56749 violations.
+        elapsed time = 02:03:04, memory = 47332.87 (MB).
+    Command terminated by signal 15
+    Elapsed time: 2:51:08[h:]min:sec. CPU time: user 109147.69 sys 1082.32 (1073%). Peak memory: 48911364KB.
+
+Findings for the next routing run:
+
+- The router's first pass over this block needs more than the machine's 47 GB (48.9 GB peak), whatever the thread
+  count; the swap file keeps it alive but makes its end crawl. Less wire and fewer nets are what reduce it.
+- The repaired global-route database (``5_1_grt.odb`` of ``d08e541``) is kept in the build folder, so the next run can
+  start detailed routing at once, with the pass count bounded further so that a database is written with its
+  violations listed.
+- The chain order by clock net added 322 mm of wire (``runs/route-first.rst``) and, with global-route parasitics, still
+  left 675 scan-input hold failures. A run of the plain order by location, out along the lower half of each band and
+  back along the upper half, so that each chain ends beside its west-edge port, is judged at global route in
+  ``runs/chains-second.rst``.
+

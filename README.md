@@ -9,9 +9,10 @@ single-port run-store SRAMs, two 1R1W staging SRAMs, memory BIST and 16 scan cha
 
 The block is **not signed off**. The RTL passes its testbench, coverage and mutant checks, the scan chains are
 stitched, the clock tree is built and global routing leaves no overflow. With global-route parasitics after the
-repair there, setup at the slow corner is 41 ps short and hold is met. Detailed routing needs about 46 GB and several
-hours for its first pass (`runs/route-first.rst`, `runs/route-second.rst`); at this commit it had not yet written a
-database, so no routed database, GDS or whole `signoff` run exists (`signoff/pending`).
+repair there, setup at the slow corner is 41 ps short and hold is met. Detailed routing needs more than the machine's 47 GB
+and about three hours for its first pass: the second attempt reached 90% of that pass with 56,749 violations and was
+stopped once it was bound by the swap file (`runs/route-first.rst`, `runs/route-second.rst`). No routed database, GDS
+or whole `signoff` run exists yet (`signoff/pending`).
 
 ## Targets and results
 
@@ -27,7 +28,7 @@ database, so no routed database, GDS or whole `signoff` run exists (`signoff/pen
 | Scan | 16 chains within two flops | 16 chains of 1,931 to 1,932 flops, all shift on the clock-tree netlist | `make scan-shift`, commit `f63c288` |
 | Coverage | lines and branches at least 90% | lines 99.7%, branches 99.5% | `signoff run --only coverage`, commit `f66f351` |
 | Static IR drop | at most 2.5% per rail | not measured yet | |
-| Signal layers | M2 to M7 | global routing on M2 to M7 with no overflow; detailed routing had not finished its first pass | `runs/route-second.rst` (`d08e541`) |
+| Signal layers | M2 to M7 | global routing on M2 to M7 with no overflow; detailed routing stopped in its first pass (48.9 GB) | `runs/route-second.rst` (`d08e541`) |
 | Cells | about 48,000 placed (estimate) | 125,182 after synthesis, 135,604 after the third tree with 4,995 hold buffers | `runs/lanes.rst`, `runs/cts-first.rst`, commit `e25ef69` |
 
 Figures at global routing and before rest on estimated wire parasitics (placement or global-route) and on the
