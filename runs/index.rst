@@ -146,3 +146,12 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      - 56,749 (first pass, at 90%)
      -
      - ``route-second.rst``
+   * - Chains by location, out and back (``chains-serpentine``), from the third tree's placement
+     - clock tree (rejected)
+     - -17.3
+     - -0.20
+     - -85.5 (11,745 hold buffers)
+     -
+     -
+     -
+     - ``chains-second.rst``
