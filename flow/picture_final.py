@@ -8,7 +8,7 @@ metals = [(20, "M2", 0x9ab8e0), (30, "M3", 0x7fc48a), (40, "M4", 0xe0b25c),
 
 layout = pya.Layout()
 layout.read(gds)
-top = layout.top_cell()
+top = layout.cell("gju") or layout.top_cells()[0]
 outline = layout.layer(1000, 0)
 edge = layout.layer(1001, 0)
 with open(boxes) as handle:
