@@ -21,9 +21,12 @@ ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
 ORFS = $(ORFS_BASE) NUM_CORES=4
 ORFS_LAYOUT = $(ORFS_BASE) NUM_CORES=8
-# Routing runs alone on the machine. Detailed routing held about 40 GB in its
-# first pass at six threads, and its memory did not follow the thread count.
+# Routing runs alone on the machine. Global routing and its repair run at 12
+# threads. Detailed routing and finishing run at 14 under jemalloc
+# (flow/openroad_route.sh), which hands back the memory that the C library's
+# allocator kept from each batch of router work (runs/route-third.rst).
 ORFS_ROUTE = $(ORFS_BASE) NUM_CORES=12
+ORFS_DRT = $(ORFS_BASE) NUM_CORES=14 OPENROAD_EXE=$(CURDIR)/flow/openroad_route.sh
 OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
 # KIT COPIES
@@ -37,7 +40,7 @@ $(FLOW_KIT)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	mkdir -p $(@D)
 	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 
-.PHONY: synth synth-units floorplan place place-reports cts route finish picture tree-reports clock-report power-sources ci-flow check-floorplan clean-flow
+.PHONY: synth synth-units floorplan place place-reports cts grt route finish picture tree-reports clock-report power-sources ci-flow check-floorplan clean-flow
 
 # SYNTHESIS
 synth:
@@ -77,11 +80,16 @@ cts:
 	$(ORFS) place
 	$(ORFS_LAYOUT) cts
 
-route: cts
-	$(ORFS_ROUTE) route
+# Global routing with its repair, alone, so that detailed routing can start
+# from a kept database.
+grt: cts
+	$(ORFS_ROUTE) grt
+
+route: grt
+	$(ORFS_DRT) route
 
 finish: route
-	$(ORFS_ROUTE) finish
+	$(ORFS_DRT) finish
 
 # Layout picture of the final block, from its GDS and database.
 picture: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.odb

@@ -94,10 +94,10 @@ export HOLD_SLACK_MARGIN  = 5
 # worst endpoint only and skips the last gasp, to bound its run time.
 export TNS_END_PERCENT = 0
 export SKIP_LAST_GASP  = 1
-# Detailed routing of the second tree took about an hour for half of its first
-# pass. The pass count is bounded so that a run ends with its violations
-# listed rather than being stopped without a database.
-export DETAILED_ROUTE_END_ITERATION = 20
+# Detailed routing runs under jemalloc (flow/openroad_route.sh). The pass
+# count is bounded so that a run ends within a working session with its
+# violations listed rather than being stopped without a database.
+export DETAILED_ROUTE_END_ITERATION = 12
 # The staging macro has no layout in the kit.
 export GDS_ALLOW_EMPTY = fake.*
 
