@@ -371,6 +371,11 @@ Each reset is asserted and released through a two-flop synchronizer in its own c
 at the second rising edge of its clock after the pin falls and ends at the second rising edge after the pin rises. In
 ``test_mode`` the synchronizers are bypassed.
 
+In ``test_mode`` every clock gate is also open, whether ``scan_en`` is high or low, so a capture cycle clocks every
+flop. The ports then carry no specified result, with one exception: an idle block clears the trailer bit
+(``res_data[255]``) of its last trailer at the next rising edge of ``clk``, because the result register loads an
+empty entry. The block must be reset before functional use.
+
 A core reset alone drops every row, table and result inside the block, clears the counters and the BIST results,
 and holds ``probe_ready``, ``dim_ready`` and ``res_valid`` low from the first cycle in which it takes effect. No
 transfer completes on any stream while the core reset is in effect. A transfer that completes in the two cycles

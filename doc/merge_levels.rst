@@ -227,6 +227,14 @@ each candidate's select is the AND of two compare bits and each output row is an
 Equal keys put feedback rows first. The unit merges both inputs in parallel, so the input choice only drives the last
 multiplexer.
 
+With two lanes the first row of the beat that the root takes is never below its lowest feedback row. The feedback
+rows are the ``B`` largest rows taken in the run, and every choice sees both heads, because the unit steps only when
+each input is valid or exhausted, and the release shows both heads of a run together. Of the rows taken, only rows 1
+to ``B - 1`` of the other input's last beat can lie above the next head. The compare of input row 0 with feedback
+row 0 therefore decides a merge only when a head appears after the choice, which the unit bench does and the block
+never does. A fault in that compare cannot be seen at the block's ports, so the top-level bench cannot catch a
+mutant there.
+
 A counter per input counts the beats taken in the current run. An input is exhausted when its counter reaches
 ``INPUT_BEATS`` (``R / B`` for a leaf, ``2 R / B`` for the root). A beat whose parity differs from the unit's run
 parity belongs to the next run.

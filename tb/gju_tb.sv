@@ -2148,6 +2148,12 @@ module gju_tb;
     after_clk_edge();
     test_mode = 1'b1;
     wait_cycles(4);
+
+    // A capture cycle with scan_en low still opens every clock gate, so the result register loads in every cycle.
+    // Nothing is queued behind the last trailer, so what it loads carries no trailer flag.
+    if (res_data[255] !== 1'b0)
+      report_error($sformatf("result port still shows %s after 4 cycles in test_mode, its clock gate stayed closed",
+                             describe({1'b0, res_data})));
     after_clk_edge();
     rst_n = 1'b0;
     presetn = 1'b0;
