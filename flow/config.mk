@@ -94,10 +94,11 @@ export HOLD_SLACK_MARGIN  = 5
 # worst endpoint only and skips the last gasp, to bound its run time.
 export TNS_END_PERCENT = 0
 export SKIP_LAST_GASP  = 1
-# Detailed routing runs under jemalloc (flow/openroad_route.sh). The pass
-# count is bounded so that a run ends within a working session with its
-# violations listed rather than being stopped without a database.
-export DETAILED_ROUTE_END_ITERATION = 12
+# Detailed routing runs under jemalloc (flow/openroad_route.sh). Its first
+# pass alone takes over two hours at 14 threads on this block, so the pass
+# count is bounded at one: the run ends with a routed database and its
+# violations listed, which a later run of the router takes up.
+export DETAILED_ROUTE_END_ITERATION = 1
 # The staging macro has no layout in the kit.
 export GDS_ALLOW_EMPTY = fake.*
 

@@ -155,3 +155,30 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      -
      -
      - ``chains-second.rst``
+   * - Rebuild of the third tree from a new build folder (``6a78d8b``), clock tree and global routing
+     - global route (figures repeat the third tree's to the last digit)
+     - -41.3
+     - -32.2 (endpoints)
+     - +5.0 (repair's figure, both corners)
+     - 0
+     -
+     -
+     - ``route-third.rst``
+   * - Router memory probe on the placed database, C library allocator against jemalloc (``8d76d4f``)
+     - first pass of detailed routing (probe, no database)
+     -
+     -
+     -
+     -
+     - 51,134 (first pass, no clock tree)
+     -
+     - ``route-third.rst``
+   * - Detailed routing of the rebuilt third tree under jemalloc, fourteen threads (``8d76d4f``)
+     - detailed route, stopped in the last fifth of the first pass (session time; peak 38 GB used, no swap)
+     -
+     -
+     -
+     - 0
+     - 56,749 (first pass, at 80%)
+     -
+     - ``route-third.rst``

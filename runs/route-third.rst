@@ -59,3 +59,37 @@ The fix: detailed routing and the stages after it run OpenROAD through ``flow/op
 jemalloc and fails with the package's name when the library is missing, at fourteen threads (``ORFS_DRT`` in the
 ``Makefile``). The pass count is bounded at 12 (``DETAILED_ROUTE_END_ITERATION``) so that the run ends within the
 working session.
+
+Detailed routing of the third tree under jemalloc
+-------------------------------------------------
+
+Global routing with its repair then ran again on the rebuilt tree at twelve threads (74 minutes) and ended where the
+second routing record has it, to the last digit: 1,704,210 um of wire with no overflow, 1,130 buffers from the design
+repair, setup -41.255 ps at the worst endpoint, 1,031 hold buffers and +5.009 ps of hold, both corners.
+
+Detailed routing started from it at 16:25 UTC under jemalloc at fourteen threads, with the machine otherwise running
+only a bench check at two threads. Pin access took 7 minutes. The first pass, as the router reported it:
+
+::
+
+    Completing 10% with 0 violations.        elapsed time = 00:04:28, memory = 18378.80 (MB).
+    Completing 20% with 0 violations.        elapsed time = 00:08:58, memory = 32300.73 (MB).
+    Completing 30% with 21610 violations.    elapsed time = 00:16:03, memory = 12401.64 (MB).
+    Completing 40% with 21610 violations.    elapsed time = 00:26:42, memory = 27542.08 (MB).
+    Completing 50% with 21610 violations.    elapsed time = 00:36:59, memory = 41856.45 (MB).
+    Completing 60% with 41687 violations.    elapsed time = 00:57:12, memory = 22437.08 (MB).
+    Completing 70% with 41687 violations.    elapsed time = 01:10:28, memory = 40661.46 (MB).
+    Completing 80% with 56749 violations.    elapsed time = 01:30:45, memory = 13475.43 (MB).
+
+The violation counts at each tenth are those of the stopped run in ``runs/route-second.rst``, so the allocator changed
+nothing in the routing. The memory now rises within each batch and falls back at its end; the machine's used memory
+peaked at 38 GB and the swap file stayed empty. The pass itself is no faster than before: the later tenths still take
+15 to 20 minutes each, so the first pass needs a little over two hours at fourteen threads. The probe's first pass on
+the placed database took 3 CPU-hours, where this one spent about 21 by its 80% mark. The rebuilt tree adds the clock
+nets, which route on M4 to M7 (``MIN_CLK_ROUTING_LAYER``) and so drop a via stack onto each of about 10,000 clock pins
+on M1, and about 7,000 hold and repair buffers; which of these costs the router most is not measured yet.
+
+With twelve passes allowed, the run could not end within the working session, and the router writes nothing before it
+ends. It was stopped at 18:10 UTC in the last fifth of its first pass and started again from the same global-route
+database with the pass count bounded at one, so that it writes a routed database with its violations listed, which the
+next run of the router can take up.
