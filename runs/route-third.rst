@@ -85,7 +85,8 @@ The violation counts at each tenth are those of the stopped run in ``runs/route-
 nothing in the routing. The memory now rises within each batch and falls back at its end; the machine's used memory
 peaked at 38 GB and the swap file stayed empty. The pass itself is no faster than before: the later tenths still take
 15 to 20 minutes each, so the first pass needs a little over two hours at fourteen threads. The probe's first pass on
-the placed database took 3 CPU-hours, where this one spent about 21 by its 80% mark. The rebuilt tree adds the clock
+the placed database took 3 CPU-hours by the router's count, where this one had spent about 21 by its 80% mark
+(elapsed time times fourteen threads, with the load average near 15). The rebuilt tree adds the clock
 nets, which route on M4 to M7 (``MIN_CLK_ROUTING_LAYER``) and so drop a via stack onto each of about 10,000 clock pins
 on M1, and about 7,000 hold and repair buffers; which of these costs the router most is not measured yet.
 

@@ -9,16 +9,17 @@ single-port run-store SRAMs, two 1R1W staging SRAMs, memory BIST and 16 scan cha
 
 The block is **not signed off**. The RTL passes its testbench, coverage and mutant checks, the scan chains are
 stitched, the clock tree is built and global routing leaves no overflow. With global-route parasitics after the
-repair there, setup at the slow corner is 41 ps short and hold is met. Detailed routing needs more than the machine's 47 GB
-and about three hours for its first pass: the second attempt reached 90% of that pass with 56,749 violations and was
-stopped once it was bound by the swap file (`runs/route-first.rst`, `runs/route-second.rst`). No routed database, GDS
-or whole `signoff` run exists yet (`signoff/pending`).
+repair there, setup at the slow corner is 41 ps short and hold is met. Detailed routing no longer runs out of memory:
+under jemalloc its first pass peaks at 38 GB instead of growing past the machine's 47 GB, but that pass alone takes over
+two hours at 14 threads, and the run with twelve passes was stopped for session time at 80% of it
+(`runs/route-third.rst`). No routed database, GDS or whole `signoff` run on a final database exists yet
+(`signoff/pending`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, SS, 5% OCV, 30 ps uncertainty | 1.0 ns | global routing of the third tree after repair: WNS -41.2 ps, TNS -43.7 ns over 2,812 endpoints (global-route parasitics; not met; not extracted) | `runs/route-second.rst` (`d08e541`) |
+| Core clock, SS, 5% OCV, 30 ps uncertainty | 1.0 ns | global routing of the third tree after repair: WNS -41.2 ps, TNS -43.7 ns over 2,812 endpoints (global-route parasitics; not met; not extracted); the rebuild at `6a78d8b` repeats the repair's figures exactly | `runs/route-second.rst` (`d08e541`), `runs/route-third.rst` |
 | Hold, 8 ps uncertainty, FF | 0 ps | global routing of the third tree: +5.0 ps over both corners after 1,031 more hold buffers (repair's own figure, global-route parasitics) | `runs/route-second.rst` (`d08e541`) |
 | Throughput, cycles per run times lanes | at most 1,024 | 511.94 x 2 = 1,023.9 | `signoff run --only lock,design,bench,coverage,mutants`, commit `f66f351` |
 | Latency, level-B read address to result port | at most 10 cycles | 8 cycles less waits, every record of 11 bench runs | `make latency`, commit `45ac2bc` |
@@ -28,7 +29,7 @@ or whole `signoff` run exists yet (`signoff/pending`).
 | Scan | 16 chains within two flops | 16 chains of 1,931 to 1,932 flops, all shift on the clock-tree netlist | `make scan-shift`, commit `f63c288` |
 | Coverage | lines and branches at least 90% | lines 99.7%, branches 99.5% | `signoff run --only coverage`, commit `f66f351` |
 | Static IR drop | at most 2.5% per rail | not measured yet | |
-| Signal layers | M2 to M7 | global routing on M2 to M7 with no overflow; detailed routing stopped in its first pass (48.9 GB) | `runs/route-second.rst` (`d08e541`) |
+| Signal layers | M2 to M7 | global routing on M2 to M7 with no overflow; detailed routing stopped at 80% of its first pass (session time) | `runs/route-third.rst` (`8d76d4f`) |
 | Cells | about 48,000 placed (estimate) | 125,182 after synthesis, 135,604 after the third tree with 4,995 hold buffers | `runs/lanes.rst`, `runs/cts-first.rst`, commit `e25ef69` |
 
 Figures at global routing and before rest on estimated wire parasitics (placement or global-route) and on the
@@ -54,14 +55,23 @@ six, against the planned 50 ps ahead), and the gap between the synthesized size 
 the tool's own H-tree from the west-edge root, not the planned trunk with a branch per channel. The block is flat, so
 flat timing across a hierarchy does not apply.
 
+Known weaknesses of the checks: the mutant check passes (90% of all drawn mutants and 90% of the control mutants caught
+by the design's own bench), but mutants survive. Survivor 4, in the merge tree root's compare of its first input row
+against its lowest feedback row, cannot be seen at the block's ports with two lanes (`doc/merge_levels.rst`), so no
+test can catch it there. Survivors 14 (reducer beat maximum), 95 (beat buffer idle flag) and 110 (BIST read step) still
+need tests. Detailed routing's first pass on the clock-tree database costs at least seven times the CPU time of the same
+pass on the placed database (an estimate from elapsed time and thread count); the cause is not measured yet.
+
 ## Building
 
 The project needs the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME`, `$PDK_ROOT`), Yosys, OpenROAD,
-Verilator, Icarus Verilog, KLayout and the `signoff` command, which is the project's sign-off.
+Verilator, Icarus Verilog, KLayout and the `signoff` command, which is the project's sign-off. Detailed routing and
+the stages after it need jemalloc (Debian package `libjemalloc2`), which `flow/openroad_route.sh` preloads.
 
     .ci/run                      # the continuous-integration checks
     make place                   # synthesis, floorplan and placement in build/flow (4 threads)
-    make cts route finish        # clock tree (8 threads), routing and GDS (12 threads, alone on the machine)
+    make cts grt                 # clock tree (8 threads), global routing with repair (12 threads)
+    make route finish            # detailed routing and GDS (14 threads, alone on the machine)
     make signoff                 # rebuild what is out of date, signoff run, and the project's own checks
     make check-targets scan-shift bist-netlist latency xcheck    # the project's own checks one by one
     make clock-report            # insertion delay and skew by region
