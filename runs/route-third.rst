@@ -86,9 +86,12 @@ nothing in the routing. The memory now rises within each batch and falls back at
 peaked at 38 GB and the swap file stayed empty. The pass itself is no faster than before: the later tenths still take
 15 to 20 minutes each, so the first pass needs a little over two hours at fourteen threads. The probe's first pass on
 the placed database took 3 CPU-hours by the router's count, where this one had spent about 21 by its 80% mark
-(elapsed time times fourteen threads, with the load average near 15). The rebuilt tree adds the clock
-nets, which route on M4 to M7 (``MIN_CLK_ROUTING_LAYER``) and so drop a via stack onto each of about 10,000 clock pins
-on M1, and about 7,000 hold and repair buffers; which of these costs the router most is not measured yet.
+(elapsed time times fourteen threads, with the load average near 15). The global-route database
+holds 4,709 clock nets with 42,625 pins, the gated leaf nets of about 31,000 registers among them, and every one of
+them routes on M4 to M7 (``MIN_CLK_ROUTING_LAYER``), so the router must drop a via stack from M4 onto each register's
+clock pin on M1 in the densest rows. The tree also adds 6,026 hold buffers and 1,170 repair buffers (144,429
+instances, 132,416 signal nets). Which of these costs the router most is not measured yet; the clock layers are the
+first suspect, and a probe with the leaf nets allowed down to M2 would tell.
 
 With twelve passes allowed, the run could not end within the working session, and the router writes nothing before it
 ends. It was stopped at 18:10 UTC in the last fifth of its first pass and started again from the same global-route
