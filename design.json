@@ -55,6 +55,8 @@
   "bench": {
     "top": "gju_tb",
     "files": [
+      "models/faulty/fakeram_256x64.v",
+      "models/faulty/fakeregfile_128x64.v",
       "tb/gju_tb.sv"
     ],
     "inc": [],
@@ -73,7 +75,8 @@
       "+test=core_reset +seed=8 +pclk_ns=9.81",
       "+test=apb_reset +seed=9 +pclk_ns=9.77",
       "+test=bist +seed=10",
-      "+test=model +seed=11"
+      "+test=model +seed=11",
+      "+test=bist_fault +seed=12 +faulty_macro=u_ram.u_macro +fault=coupling"
     ]
   },
   "spec": "doc/spec.rst",

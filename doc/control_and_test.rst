@@ -146,14 +146,24 @@ plusarg ``+faulty_macro=NAME``. In that instance one cell is stuck. A name that 
 example ``u_ram.u_macro``) makes each of them faulty. A faulty ``g_ram_a[n]`` must set bit ``n`` of ``BIST_FAIL``, a
 faulty ``g_ram_b[n]`` bit ``8 + n`` and a faulty ``g_stage[n]`` bit ``16 + n``.
 
-The stuck-at cells are found by the first elements of March C-, so these models leave the reads of the final r0
-element untested. Only a transition or coupling fault would show them.
+The stuck cells are found in element 1 (run store) and element 2 (staging), so they leave the reads of the final r0
+element untested. With ``+fault=coupling`` a faulty run-store model carries an idempotent coupling fault instead of its
+stuck cell: a write that clears bit 17 of the aggressor word 0x3C sets bit 17 of the victim word 0xC3. Element 2
+clears the aggressor while the victim still holds its 1. Element 4 runs down, so it writes the victim's 0 before it
+clears the aggressor, and the flipped bit is read only by element 5, about 2,500 cycles after the start. A controller
+whose final element does not read passes such a macro.
 
 The fault bench ``tb/gju_bist_fault_tb.sv`` runs the whole block with these models (an extra bench of the sign-off
 configuration) in five runs: one faulty level-A macro, one faulty level-B macro, one faulty staging macro, all 18
 faulty, and none. Each checks the exact fail bits, the status, the cycle count, that a second start clears the result
 before the stuck cell is read again, and that a core reset clears it all. The run without a fault also sends traffic
 after the test.
+
+The top-level testbench is built with the same models, which act as the good ones in every run but
+``+test=bist_fault``. That run gives each run-store macro the coupling fault and each staging macro its stuck cell
+(``+faulty_macro=u_ram.u_macro +fault=coupling``). It reads ``BIST_FAIL`` 2,250 cycles after the setup phase of the
+start, late in element 4, and requires the 16 run-store bits to be clear, and at the end it requires all 18 bits and
+``BIST_FAIL`` in the status.
 
 .. list-table:: Stuck cells
    :header-rows: 1

@@ -174,6 +174,14 @@ count, a 42-bit sum, and a compare each for minimum and maximum. A record leaves
 the beat has no end, the beat's trailing segment when the last row does not end its key, and nothing otherwise. The
 carry is valid only for a matched key, because a key matches either in all its rows or in none.
 
+Row 0 lies in the segment of a later lane ``i`` only when no row before ``i`` ends its key. That segment is then the
+beat's first, and record ``i`` takes the first segment's aggregate instead. The carry takes the segment of lane
+``B - 1`` only when the beat has an end, and with row 0 in it that end is row ``B - 1``, so the carry is not valid
+afterwards. Row 0's share in the segments of lanes 1 to ``B - 1`` therefore never reaches a record or a valid carry.
+Only in ``test_mode``, where the open clock gate loads the carry in every cycle, also while ``hold`` is high, can it
+reach a record, and the ports then carry no specified result. A fault in that share, such as one bit of row 0 stuck
+at 1 in the maximum of lane ``B - 1``, cannot be seen at the ports in functional use.
+
 A run has 1,024 rows, so a count needs 11 bits and a sum of 32-bit values 42 bits. The record fields are
 zero-extended to 32 and 64 bits in the result register.
 

@@ -212,6 +212,10 @@ Where two requests meet on one resource, the outcome is fixed as follows.
 - The link from the lane's last slot to a new slot is written whenever the lane had a list, even when that list
   empties in the same cycle. Such a link is never followed, and the write needs no ``pop``.
 
+A lane's list grows only while its head is full, and its head empties only on a pop with an empty list and no arrival.
+So a lane with listed beats always has a full head, and ``lane_idle`` is high exactly when the head is empty. Its list
+term never decides the output, and no input at the block's ports can show a fault in it.
+
 Merge units
 -----------
 

@@ -6,9 +6,11 @@ set -e
 out=${1:-build/latency}
 mkdir -p $out/runs
 files=$(python3 flow/design_files.py design.json)
+
+# The fault models act as the good ones unless a run names a faulty macro, as the bist_fault run does
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -DGJU_DESIGN_PROBES --top-module gju_tb -Mdir $out/obj -o bench \
-  models/fakeram_256x64.v models/fakeregfile_128x64.v $files tb/gju_tb.sv > $out/build.log 2>&1 \
+  models/faulty/fakeram_256x64.v models/faulty/fakeregfile_128x64.v $files tb/gju_tb.sv > $out/build.log 2>&1 \
   || { tail -40 $out/build.log; echo "LATENCY FAIL: bench did not build"; exit 1; }
 
 python3 -c "

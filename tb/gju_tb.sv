@@ -2355,6 +2355,67 @@ module gju_tb;
     expect_idle();
   endtask
 
+  // BIST WITH FAULTY MACROS
+  // Run with the fault models and +faulty_macro=u_ram.u_macro +fault=coupling. Every run-store macro then has a
+  // coupling fault whose flipped bit only the final r0 element reads, about 2,500 cycles after the start, and each
+  // staging macro has its stuck cell, which element 2 finds.
+  localparam int COUPLING_QUIET = 2250;          // late in element 4
+
+  task automatic test_bist_fault();
+    string macro;
+    string kind;
+    int index;
+    bit [17:0] expected;
+    bit [31:0] data;
+    bit [31:0] status;
+    longint setup;
+
+    // Fail bits of the named macros
+    expected = '0;
+    kind = "";
+    void'($value$plusargs("fault=%s", kind));
+    if (!$value$plusargs("faulty_macro=%s", macro))
+      report_error("bist_fault needs +faulty_macro");
+    else if (macro == "u_ram.u_macro")
+      expected = '1;
+    else if ($sscanf(macro, "g_ram_a[%d]", index) == 1 && index >= 0 && index < 8)
+      expected[index] = 1'b1;
+    else if ($sscanf(macro, "g_ram_b[%d]", index) == 1 && index >= 0 && index < 8)
+      expected[8 + index] = 1'b1;
+    else
+      report_error($sformatf("no run-store macro index for +faulty_macro=%s", macro));
+    if (kind != "coupling")
+      report_error($sformatf("bist_fault needs +fault=coupling, got '%s'", kind));
+
+    expect_idle();
+    apb_write(BIST_CONTROL_ADDRESS, 32'h1, 1'b0);
+    setup = apb_setup_cycle;
+
+    // Nothing in the run store may fail before the final element
+    while (cycle < setup + COUPLING_QUIET)
+      @(posedge clk);
+    apb_read(BIST_FAIL_ADDRESS, 1'b0, data);
+    if (data[15:0] !== 16'h0)
+      report_error($sformatf("BIST_FAIL %h before the final r0 element, no run-store macro may fail yet", data));
+
+    // Every faulty macro fails by the end
+    status = '0;
+    while (!(status & STATUS_BIST_DONE)) begin
+      wait_cycles(300);
+      apb_read(STATUS_ADDRESS, 1'b0, status);
+      if (cycle - setup > BIST_CYCLE_LIMIT + 2000) begin
+        report_error($sformatf("BIST not done after %0d cycles, STATUS %h", cycle - setup, status));
+        finish_bench();
+      end
+    end
+    if (status !== (STATUS_BIST_DONE | STATUS_BIST_FAIL))
+      report_error($sformatf("STATUS %h at the end of a failing BIST run", status));
+    expect_register(BIST_FAIL_ADDRESS, {14'd0, expected}, "BIST_FAIL with faulty macros");
+    apb_read(BIST_CYCLES_ADDRESS, 1'b0, data);
+    if (data < MARCH_OPERATIONS || data > BIST_CYCLE_LIMIT)
+      report_error($sformatf("BIST_CYCLES %0d outside %0d to %0d", data, MARCH_OPERATIONS, BIST_CYCLE_LIMIT));
+  endtask
+
   // CROSS-CHECK AGAINST THE REFERENCE MODEL
   bit [267:0] case_words [0:CASE_WORDS-1];
 
@@ -2458,6 +2519,8 @@ module gju_tb;
       test_apb_reset();
     else if (test_name == "bist")
       test_bist();
+    else if (test_name == "bist_fault")
+      test_bist_fault();
     else if (test_name == "model")
       test_model();
     else

@@ -44,7 +44,7 @@ misses by 32 to 44 ps after the tree (`runs/place-third.rst`, `runs/cts-first.rs
 ## Status
 
 Closed: the specification and review table (`doc/`), the reference and cycle models (`model/`), the full RTL at two
-lanes with its unit benches, the top-level testbench (11 runs, all passing), coverage, mutants, constraints for the
+lanes with its unit benches, the top-level testbench (12 runs, all passing), coverage, mutants, constraints for the
 three modes, the flow through placement on the designed floorplan, scan stitching, and the clock tree with the SRAM
 clocks fed ahead of their registers.
 
