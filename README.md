@@ -55,11 +55,14 @@ six, against the planned 50 ps ahead), and the gap between the synthesized size 
 the tool's own H-tree from the west-edge root, not the planned trunk with a branch per channel. The block is flat, so
 flat timing across a hierarchy does not apply.
 
-Known weaknesses of the checks: the mutant check passes (90% of all drawn mutants and 90% of the control mutants caught
-by the design's own bench), but mutants survive. Survivor 4, in the merge tree root's compare of its first input row
-against its lowest feedback row, cannot be seen at the block's ports with two lanes (`doc/merge_levels.rst`), so no
-test can catch it there. Survivors 14 (reducer beat maximum), 95 (beat buffer idle flag) and 110 (BIST read step) still
-need tests. Detailed routing's first pass on the clock-tree database costs at least seven times the CPU time of the same
+Known weaknesses of the checks: the mutant check passes (by the design's own bench, 93.3% of all drawn mutants and
+95.0% of the control mutants are caught, in a run of `signoff run --only bench,coverage,mutants` at commit
+`553e07c`), but three mutants survive, none of them with a test. Survivor 4, in the merge tree root's compare of its
+first input row against its lowest feedback row, cannot be seen at the block's ports with two lanes
+(`doc/merge_levels.rst`). Survivor 95, in the beat buffer's idle flag, is equivalent to the design in every state
+reachable from reset (`doc/merge_levels.rst`). Survivor 14, in the reducer's beat maximum, reaches a record only in
+test mode, where the ports carry no specified result (`doc/join.rst`). The proofs behind 95 and 14 were run outside
+the repository and are not committed. Detailed routing's first pass on the clock-tree database costs at least seven times the CPU time of the same
 pass on the placed database (an estimate from elapsed time and thread count); the cause is not measured yet.
 
 ## Building
