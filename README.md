@@ -27,7 +27,7 @@ two hours at 14 threads, and the run with twelve passes was stopped for session 
 | SLVT share | at most 25% of cells | 14.1% after placement | `make check-targets`, commit `f66f351` |
 | MBIST, March C- on 18 macros | within 20,000 cycles, fail per macro over APB | 2,565 cycles; a faulty macro is flagged by its own index on RTL and on the clock-tree netlist | bench `+test=bist`; `make bist-netlist`, commit `f63c288` |
 | Scan | 16 chains within two flops | 16 chains of 1,931 to 1,932 flops, all shift on the clock-tree netlist | `make scan-shift`, commit `f63c288` |
-| Coverage | lines and branches at least 90% | lines 99.7%, branches 99.5% | `signoff run --only coverage`, commit `f66f351` |
+| Coverage | lines and branches at least 90% | lines 100.0%, branches 99.8% | `signoff run --only bench,coverage,mutants`, commit `553e07c` |
 | Static IR drop | at most 2.5% per rail | not measured yet | |
 | Signal layers | M2 to M7 | global routing on M2 to M7 with no overflow; detailed routing stopped at 80% of its first pass (session time) | `runs/route-third.rst` (`8d76d4f`) |
 | Cells | about 48,000 placed (estimate) | 125,182 after synthesis, 135,604 after the third tree with 4,995 hold buffers | `runs/lanes.rst`, `runs/cts-first.rst`, commit `e25ef69` |
