@@ -53,7 +53,8 @@ Open, each with its reason in `signoff/pending`: setup after global routing, det
 timing and deck check of `signoff`, the SRAM clock lead (5 to 25 ps ahead for twelve pins, up to 70 ps behind for
 six, against the planned 50 ps ahead), and the gap between the synthesized size and the 48,000-cell estimate. The tree is
 the tool's own H-tree from the west-edge root, not the planned trunk with a branch per channel. The block is flat, so
-flat timing across a hierarchy does not apply.
+flat timing across a hierarchy does not apply. `.ci/run` passed all six of its steps at commit `219904b`, from a clean
+clone with an empty home folder.
 
 Known weaknesses of the checks: the mutant check passes (by the design's own bench, 93.3% of all drawn mutants and
 95.0% of the control mutants are caught, in a run of `signoff run --only bench,coverage,mutants` at commit
