@@ -95,10 +95,11 @@ export HOLD_SLACK_MARGIN  = 5
 export TNS_END_PERCENT = 0
 export SKIP_LAST_GASP  = 1
 # Detailed routing runs under jemalloc (flow/openroad_route.sh). Its first
-# pass alone takes over two hours at 14 threads on this block, so the pass
-# count is bounded at one: the run ends with a routed database and its
-# violations listed, which a later run of the router takes up.
-export DETAILED_ROUTE_END_ITERATION = 1
+# pass alone takes over two hours at 14 threads on this block, so the run
+# ends after that pass with a routed database and its violations listed,
+# which a later run of the router takes up. The router's end pass counts
+# from 0: with 1 it went on into a second pass.
+export DETAILED_ROUTE_END_ITERATION = 0
 # The staging macro has no layout in the kit.
 export GDS_ALLOW_EMPTY = fake.*
 

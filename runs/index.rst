@@ -182,3 +182,12 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      - 56,749 (first pass, at 80%)
      -
      - ``route-third.rst``
+   * - Detailed routing of the rebuilt third tree, first pass in full (``5f5bcec``)
+     - detailed route, first pass ended, stopped at the start of pass 1 (session time); no database written
+     -
+     -
+     -
+     - 0
+     - 91,903 (first pass)
+     -
+     - ``route-third.rst``

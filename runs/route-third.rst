@@ -97,3 +97,65 @@ With twelve passes allowed, the run could not end within the working session, an
 ends. It was stopped at 18:10 UTC in the last fifth of its first pass and started again from the same global-route
 database with the pass count bounded at one, so that it writes a routed database with its violations listed, which the
 next run of the router can take up.
+
+The first pass in full
+----------------------
+
+The second run started at 18:11 UTC with ``DETAILED_ROUTE_END_ITERATION = 1``. Pin access took 8 minutes and the first
+pass ran through its tenths at the same points as before (21,610 violations at 30%, 56,749 at 80%, 69,717 at 100%):
+
+::
+
+    [INFO DRT-0199]   Number of violations = 91903.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      0      3      0      0      0      0      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0      0   1395      0    861      0    124      0     69      0
+    EOL                  0      0   4578      0   1217      0    848      0     99      0     22      0      4
+    Metal Spacing      726      0   2143      0   6387      0   2476      0    788      0    201      0     26
+    Recheck             47      0  11195      0   7726      0   2567      0    506      0    133      0     12
+    Short                0      1   7837    445   2515    103   2296    117    548     43    353     12     11
+    eolKeepOut           0      0  24043      0   4279      0   4512      0    495      0    125      0     15
+    [INFO DRT-0267] cpu time = 25:00:09, elapsed time = 02:04:54, memory = 3796.23 (MB), peak = 47794.64 (MB)
+    [INFO DRT-0195] Start 1st optimization iteration.
+
+The router's ``-droute_end_iter 1`` allows a second pass after the first, so the run went on into pass 1 at 20:27 UTC
+instead of writing its database. That pass would have ended after the working session, so the run was stopped. The
+flow now passes 0 (``DETAILED_ROUTE_END_ITERATION``), which should end the run after its first pass; that value is not
+tried yet. The peak of 47.8 GB is the router's own figure; the machine's used memory stayed at or below 42 GB by
+``free`` and the swap file stayed empty.
+
+Against the probe's pass on the placed database, the rebuilt tree's pass took 8.4 times the CPU time and left 1.8 times
+the violations, and the growth sits in the layers that a clock pin's via stack from M4 crosses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Violations after the first pass
+     - Placed database (probe, no clock nets)
+     - Clock-tree database
+   * - Shorts on M2 / M3 / M4
+     - 3,183 / 291 / 500
+     - 7,837 / 2,515 / 2,296
+   * - Shorts on V2 / V3
+     - 33 / 18
+     - 445 / 103
+   * - Cut spacing on V3 / V4
+     - 356 / 438
+     - 1,395 / 861
+   * - Metal spacing on M3 / M4
+     - 2,414 / 222
+     - 6,387 / 2,476
+   * - All
+     - 51,134
+     - 91,903
+   * - CPU time of the pass
+     - 2:57:51
+     - 25:00:09
+
+What this means for the next routing run:
+
+- The router's memory is solved; its time is now the limit. The first suspect is the clock layer range: the leaf
+  nets of about 31,000 registers route on M4 to M7 only. A probe that routes the clock-tree database globally with
+  ``MIN_CLK_ROUTING_LAYER = M2`` and runs the first pass at fourteen threads for two or three tenths would show
+  whether the pass speeds up and the M3/M4 shorts and V3 cut spacing fall back.
+- The first pass must be started with about three hours left in a working session, alone on the machine.

@@ -10,8 +10,8 @@ single-port run-store SRAMs, two 1R1W staging SRAMs, memory BIST and 16 scan cha
 The block is **not signed off**. The RTL passes its testbench, coverage and mutant checks, the scan chains are
 stitched, the clock tree is built and global routing leaves no overflow. With global-route parasitics after the
 repair there, setup at the slow corner is 41 ps short and hold is met. Detailed routing no longer runs out of memory:
-under jemalloc its first pass peaks at 38 GB instead of growing past the machine's 47 GB, but that pass alone takes over
-two hours at 14 threads, and the run with twelve passes was stopped for session time at 80% of it
+under jemalloc it fits the machine with the swap file unused, but its first pass alone takes 2 hours 5 minutes at 14
+threads and leaves 91,903 violations, and the run was stopped at the start of its second pass for session time
 (`runs/route-third.rst`). No routed database, GDS or whole `signoff` run on a final database exists yet
 (`signoff/pending`).
 
@@ -29,7 +29,7 @@ two hours at 14 threads, and the run with twelve passes was stopped for session 
 | Scan | 16 chains within two flops | 16 chains of 1,931 to 1,932 flops, all shift on the clock-tree netlist | `make scan-shift`, commit `f63c288` |
 | Coverage | lines and branches at least 90% | lines 100.0%, branches 99.8% | `signoff run --only bench,coverage,mutants`, commit `553e07c` |
 | Static IR drop | at most 2.5% per rail | not measured yet | |
-| Signal layers | M2 to M7 | global routing on M2 to M7 with no overflow; detailed routing stopped at 80% of its first pass (session time) | `runs/route-third.rst` (`8d76d4f`) |
+| Signal layers | M2 to M7 | global routing on M2 to M7 with no overflow; detailed routing's first pass ended with 91,903 violations, no routed database yet | `runs/route-third.rst` (`5f5bcec`) |
 | Cells | about 48,000 placed (estimate) | 125,182 after synthesis, 135,604 after the third tree with 4,995 hold buffers | `runs/lanes.rst`, `runs/cts-first.rst`, commit `e25ef69` |
 
 Figures at global routing and before rest on estimated wire parasitics (placement or global-route) and on the
@@ -63,8 +63,8 @@ first input row against its lowest feedback row, cannot be seen at the block's p
 (`doc/merge_levels.rst`). Survivor 95, in the beat buffer's idle flag, is equivalent to the design in every state
 reachable from reset (`doc/merge_levels.rst`). Survivor 14, in the reducer's beat maximum, reaches a record only in
 test mode, where the ports carry no specified result (`doc/join.rst`). The proofs behind 95 and 14 were run outside
-the repository and are not committed. Detailed routing's first pass on the clock-tree database costs at least seven times the CPU time of the same
-pass on the placed database (an estimate from elapsed time and thread count); the cause is not measured yet.
+the repository and are not committed. Detailed routing's first pass on the clock-tree database takes 8.4 times the CPU time of the same
+pass on the placed database; the clock nets' layer range is the first suspect, not measured yet.
 
 ## Building
 
