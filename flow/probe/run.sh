@@ -8,7 +8,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 mkdir -p "$out/$name"
 cd "$out/$name" || exit 1
 ln -sf ../grt.odb grt.odb
-env "$@" PROBE_OUT=. openroad -no_init -no_splash -threads 4 -exit "$here/drt.tcl" > drt.log 2>&1 &
+env "$@" PROBE_OUT=. openroad -no_init -no_splash -threads ${PROBE_THREADS:-4} -exit "$here/drt.tcl" > drt.log 2>&1 &
 pid=$!
 while kill -0 $pid 2>/dev/null; do
   echo "$(date +%s) $(ps -o rss= -p $pid)" >> rss.txt
