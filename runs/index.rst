@@ -191,3 +191,12 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      - 91,903 (first pass)
      -
      - ``route-third.rst``
+   * - Clock nets on the signal layers, first pass of detailed routing (probe, ``c49f1e6``)
+     - first pass stopped at 30% (probe, no database)
+     -
+     -
+     -
+     - 0
+     - 21,790 (first pass, at 30%, against 21,610)
+     -
+     - ``route-third.rst``

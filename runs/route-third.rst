@@ -152,10 +152,31 @@ the violations, and the growth sits in the layers that a clock pin's via stack f
      - 2:57:51
      - 25:00:09
 
+Clock nets on the signal layers
+-------------------------------
+
+The clock layer range was then probed directly. ``flow/probe/grt.tcl`` routed the global-route database again
+without constraints, so that the global router found no clock nets and put the tree's nets on M2 to M7 with the
+rest (2 min 39 s, 1,638,899 um, no overflow, 137,091 nets), and ``flow/probe/run.sh`` ran the first pass of detailed
+routing on it at fourteen threads under jemalloc, alone on the machine, from 20:31 UTC:
+
+::
+
+    Completing 10% with 0 violations.        elapsed time = 00:04:35, memory = 17119.32 (MB).
+    Completing 20% with 0 violations.        elapsed time = 00:08:44, memory = 31052.05 (MB).
+    Completing 30% with 21790 violations.    elapsed time = 00:14:30, memory = 11190.58 (MB).
+
+Against the two runs with the clock nets on M4 to M7 (21,610 violations at 30%, after 16:03 and 12:52 of the
+pass), the pass is neither faster nor cleaner, so the clock layer range is not what makes this database costly. The
+probe was stopped at 30%. What the placed-database probe left out is the tree itself: its clock net was disconnected,
+so none of the 42,625 clock-net pins had to be reached, and the 7,196 hold and repair buffers were not yet there.
+
 What this means for the next routing run:
 
-- The router's memory is solved; its time is now the limit. The first suspect is the clock layer range: the leaf
-  nets of about 31,000 registers route on M4 to M7 only. A probe that routes the clock-tree database globally with
-  ``MIN_CLK_ROUTING_LAYER = M2`` and runs the first pass at fourteen threads for two or three tenths would show
-  whether the pass speeds up and the M3/M4 shorts and V3 cut spacing fall back.
-- The first pass must be started with about three hours left in a working session, alone on the machine.
+- The router's memory is solved; its time is now the limit, and the clock layer range is not the cause. The
+  clock pins of about 31,000 registers in the densest rows, and the hold buffers beside them, are the next suspects;
+  a probe of the placed database with its clock net left connected and routed as one net by the tree-less global
+  router would not separate them, so the next probe should remove the hold buffers from a copy of the clock-tree
+  database instead.
+- The first pass must be started with about two and a half hours left in a working session, alone on the machine,
+  with ``DETAILED_ROUTE_END_ITERATION = 0`` so that it writes its database after that pass.

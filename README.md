@@ -64,7 +64,8 @@ first input row against its lowest feedback row, cannot be seen at the block's p
 reachable from reset (`doc/merge_levels.rst`). Survivor 14, in the reducer's beat maximum, reaches a record only in
 test mode, where the ports carry no specified result (`doc/join.rst`). The proofs behind 95 and 14 were run outside
 the repository and are not committed. Detailed routing's first pass on the clock-tree database takes 8.4 times the CPU time of the same
-pass on the placed database; the clock nets' layer range is the first suspect, not measured yet.
+pass on the placed database. Moving the clock nets onto the signal layers did not change it (21,790 violations at 30%
+of the pass against 21,610); the cause is not found yet.
 
 ## Building
 
