@@ -200,3 +200,12 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      - 21,790 (first pass, at 30%, against 21,610)
      -
      - ``route-third.rst``
+   * - Without the hold buffers, first pass of detailed routing (probe, ``fb3826e``)
+     - first pass stopped at 30% (probe, no database)
+     -
+     -
+     -
+     - 0
+     - 20,672 (first pass, at 30%, against 21,790)
+     -
+     - ``route-third.rst``

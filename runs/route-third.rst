@@ -171,12 +171,28 @@ pass), the pass is neither faster nor cleaner, so the clock layer range is not w
 probe was stopped at 30%. What the placed-database probe left out is the tree itself: its clock net was disconnected,
 so none of the 42,625 clock-net pins had to be reached, and the 7,196 hold and repair buffers were not yet there.
 
+Without the hold buffers
+------------------------
+
+``flow/probe/no_hold.tcl`` then removed all 6,026 hold buffers from a copy of the global-route database, moving each
+buffer's loads onto its driver's net, and the same global routing (1,666,698 um, no overflow, 131,065 nets) and first
+pass followed, from 20:58 UTC:
+
+::
+
+    Completing 10% with 0 violations.        elapsed time = 00:03:56, memory = 17189.41 (MB).
+    Completing 20% with 0 violations.        elapsed time = 00:07:43, memory = 30889.93 (MB).
+    Completing 30% with 20672 violations.    elapsed time = 00:13:45, memory = 11155.09 (MB).
+
+That is 5% fewer violations and 5% less time than with them (21,790 after 14:30), so the hold buffers are not the
+cause either. The probe was stopped at 30%.
+
 What this means for the next routing run:
 
-- The router's memory is solved; its time is now the limit, and the clock layer range is not the cause. The
-  clock pins of about 31,000 registers in the densest rows, and the hold buffers beside them, are the next suspects;
-  a probe of the placed database with its clock net left connected and routed as one net by the tree-less global
-  router would not separate them, so the next probe should remove the hold buffers from a copy of the clock-tree
-  database instead.
+- The router's memory is solved; its time is now the limit, and neither the clock layer range nor the hold buffers
+  explain it. What is left between the two databases is the tree's connection to the clock pins of about 31,000
+  registers, which the placed-database probe never routed, and the placement changes of the tree's repair. The
+  violation table points at M2 end-of-line keep-outs and shorts in the densest rows; the next step is to read the
+  router's violation report by region against the placement density map.
 - The first pass must be started with about two and a half hours left in a working session, alone on the machine,
   with ``DETAILED_ROUTE_END_ITERATION = 0`` so that it writes its database after that pass.

@@ -65,7 +65,7 @@ reachable from reset (`doc/merge_levels.rst`). Survivor 14, in the reducer's bea
 test mode, where the ports carry no specified result (`doc/join.rst`). The proofs behind 95 and 14 were run outside
 the repository and are not committed. Detailed routing's first pass on the clock-tree database takes 8.4 times the CPU time of the same
 pass on the placed database. Moving the clock nets onto the signal layers did not change it (21,790 violations at 30%
-of the pass against 21,610); the cause is not found yet.
+of the pass against 21,610), nor did removing the 6,026 hold buffers (20,672); the cause is not found yet.
 
 ## Building
 
