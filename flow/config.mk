@@ -100,6 +100,10 @@ export SKIP_LAST_GASP  = 1
 # which a later run of the router takes up. The router's end pass counts
 # from 0: with 1 it went on into a second pass.
 export DETAILED_ROUTE_END_ITERATION = 0
+# The flow repairs antennas after detailed routing and then routes again, up
+# to five times; each round would be another pass of over two hours. This run
+# leaves that repair out, and the antenna check lists what remains.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The staging macro has no layout in the kit.
 export GDS_ALLOW_EMPTY = fake.*
 
