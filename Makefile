@@ -183,11 +183,14 @@ include flow/views.mk
 # Rebuilds every result that is out of date, runs the sign-off command on the
 # final database in every mode, then the project's own checks. Every step
 # runs even after a failure, and the target fails if any step did.
+# SIGNOFF_FLAGS passes further options to the sign-off command, for example
+# --record to write the run's figures to runs/signoff.csv.
 SIGNOFF_OUT = build/signoff/gju
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: finish latency
 	@failed=0; \
-	signoff run signoff/gju.toml --out $(SIGNOFF_OUT) -j 8 || failed=1; \
+	signoff run signoff/gju.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) --no-print-directory check-targets ODB=$(FLOW_RESULTS)/6_final.odb BENCH_REPORT=$(SIGNOFF_OUT)/report.json || failed=1; \
 	$(MAKE) --no-print-directory scan-shift || failed=1; \
 	$(MAKE) --no-print-directory -j 2 bist-netlist || failed=1; \
