@@ -6,6 +6,7 @@ cells.tcl, bins both into square tiles, and prints
   - violations by type and layer,
   - violations per tile by the tile's cell utilization and by its signal-pin
     density (pins per um2 of free area), in tenths of the tiles,
+  - violations and utilization by row of tiles,
   - the twenty tiles with the most violations.
 A report with a violation whose box cannot be read, or with no violation at
 all, stops the script with an error.
@@ -111,6 +112,14 @@ def main():
 
     bands("cell utilization", lambda t: used[t] / free[t])
     bands("signal pins per um2 of free area", lambda t: pins[t] / free[t])
+    print("by row of tiles, south to north (utilization over the row's free area):")
+    print(f"  {'y':>6s} {'violations':>10s} {'util':>5s} {'free um2':>9s}")
+    for j in range(ny):
+        row = [(i, j) for i in range(nx)]
+        area = sum(free[t] for t in row)
+        count = sum(per_tile[t] for t in row)
+        share = sum(used[t] for t in row) / area if area > 0 else 0.0
+        print(f"  {cy0 + j * tile:6.1f} {count:10d} {share:5.2f} {area:9.1f}")
     print("tiles with the most violations (lower-left corner in um):")
     print(f"  {'x':>6s} {'y':>6s} {'violations':>10s} {'util':>5s} {'pins/um2':>8s} {'free um2':>8s}")
     for t, count in per_tile.most_common(20):
