@@ -209,3 +209,21 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      - 20,672 (first pass, at 30%, against 21,790)
      -
      - ``route-third.rst``
+   * - Detailed routing of the rebuilt third tree, first pass written out, fill and GDS (``5fa77b9``); first whole sign-off run (``8b9eb9e``)
+     - GDS; whole sign-off run, SIGNOFF FAIL
+     - -57.4 (extracted, sign-off)
+     - -40.44 (sign-off)
+     - -10.0 (FF, sign-off); -313 in the shift mode
+     - 0
+     - 91,903 (router, first pass); 64,348 rules and 10,768 shorts (sign-off routing); 2,733 (deck, 135 of 672 windows)
+     - 34,997 (sign-off: 23,199 cells, 11,798 macros)
+     - ``route-fourth.rst``
+   * - M2 held back in the global router (0.55 / 0.4 / 0.3 / 0.15 on M2 / M3 / M4 / M5 to M7), first pass of detailed routing (probe, ``5fa77b9``)
+     - first pass stopped at 30% (probe, no database)
+     -
+     -
+     -
+     - 0
+     - 19,723 (first pass, at 30%, against 21,790)
+     -
+     - ``route-fourth.rst``
