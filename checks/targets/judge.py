@@ -16,7 +16,7 @@ SECTIONS = {
     "channels": {"source", "count", "min_width_um"},
     "scan": {"source", "chains", "max_spread"},
     "slvt": {"source", "max_percent"},
-    "routing": {"source", "signal_layers", "clock_layers"},
+    "routing": {"source", "signal_layers", "clock_layers", "pin_layers"},
     "latency": {"source", "figure", "max"},
     "bist": {"source", "figure", "max"},
 }
@@ -486,9 +486,12 @@ def judge_slvt(results, table, layout):
 
 # ROUTING
 # A layer counts as used when it carries a segment, a patch or the metal of a
-# via.
+# via. The cells' pin layers are the exception: vias that land on the pins
+# and the router's patches there are taken as pin access, so on a pin layer
+# only a segment counts.
 def judge_routing(results, table, layout):
     target = table["routing"]
+    pin_layers = set(target["pin_layers"])
     for kind in ("signal", "clock"):
         allowed = target[f"{kind}_layers"]
         needing, without = layout["nets"].get(kind, (0, 0))
@@ -503,10 +506,11 @@ def judge_routing(results, table, layout):
             if wire_kind == kind and length > 0:
                 used[layer] = used.get(layer, 0.0) + length
         touched = set(used)
-        touched |= {layer for (wire_kind, layer) in layout["patches"] if wire_kind == kind}
+        touched |= {layer for (wire_kind, layer) in layout["patches"]
+                    if wire_kind == kind and layer not in pin_layers}
         for (wire_kind, bottom, top) in layout["vias"]:
             if wire_kind == kind:
-                touched |= {bottom, top}
+                touched |= {bottom, top} - pin_layers
         outside = sorted(touched - set(allowed))
         if outside:
             detail = ", ".join(f"{layer} {used.get(layer, 0.0):.1f} um" for layer in outside)
