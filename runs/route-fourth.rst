@@ -254,5 +254,32 @@ The worst hold path at FF in the functional mode ends on a scan input whose cloc
 
 The 43 ps and 131 ps of slew on the last wire of that leaf net are where the clock slew item's worst pin lies too.
 
-Hand-off views, scan shift and BIST fault simulation ran on this database and netlist; their results are in the
-README's table and in ``signoff/pending``.
+After the sign-off command, ``make signoff`` ran the project's checks on the same database and netlist, until 03:14
+UTC:
+
+- ``make check-targets``: 21 of 23, failing the signal and clock layer rows with ``metal on M1 0.0 um``. The check
+  counted the metal of every via, and the 408,749 signal and 42,443 clock vias from M1 to M2 land on the cells' M1
+  pins. The rule now takes vias and patches on the pin layer as pin access and fails only a wire segment there (commit
+  ``0576747``); ``make check-targets`` on the same database then passed 23 of 23 (SLVT 14.65%, 20,184 of 137,799
+  cells; utilization 52.13% at floorplan and 55.22% after routing).
+- ``make scan-shift``: all 16 chains of 1,931 to 1,932 flops shift on ``6_final.v`` (331 s of simulation).
+- ``make bist-netlist``: no fault reads ``BIST_FAIL`` 00000000, and faulty ``g_ram_a[5]``, ``g_ram_b[6]`` and
+  ``g_stage[1]`` read 00000020, 00004000 and 00020000, each its own index (127 to 140 s a case).
+- ``make xcheck``: no control output unknown after reset.
+- ``make views``: GDS, LEF abstract, netlists, SPEF and Liberty at three corners, and an SDC for each mode, built.
+
+What the next run of the flow takes in
+--------------------------------------
+
+Every open item above but the routing itself needs a stage before detailed routing to run again, so they go into one
+run from the floorplan on:
+
+- the lane head array's compare path, an RTL change with this record's setup report as its reason;
+- input and output delays on the scan ports in the functional and MBIST constraints, and input buffers on the scan
+  inputs where the chains are stitched;
+- the pclk tree balanced to the core clock's insertion, for the shift mode's hold;
+- placement that keeps the band south of the level-A macros near the block's mean density, read at placement from
+  ``flow/probe/cells.tcl`` and ``drc_tiles.py`` before the tree is built;
+- the global router's capacity on M2 held back, as in the probe above;
+- detailed routing through its repair passes, which the first pass here never reached, and then the timing and slew
+  repairs with extracted parasitics as a scripted ECO stage on the routed database.

@@ -5,35 +5,49 @@ probe rows into runs of 1,024 rows, joins each run against a sorted dimension ta
 minimum and maximum of the probe values for every matched key. It is one flat ASAP7 block at 1.0 GHz with 16
 single-port run-store SRAMs, two 1R1W staging SRAMs, memory BIST and 16 scan chains, built with two sort lanes.
 
-![Placed block, two lanes](runs/gju_place.png)
+![Routed block, first pass of detailed routing](runs/gju_final.png)
 
-The block is **not signed off**. The RTL passes its testbench, coverage and mutant checks, the scan chains are
-stitched, the clock tree is built and global routing leaves no overflow. With global-route parasitics after the
-repair there, setup at the slow corner is 41 ps short and hold is met. Detailed routing no longer runs out of memory:
-under jemalloc it fits the machine with the swap file unused, but its first pass alone takes 2 hours 5 minutes at 14
-threads and leaves 91,903 violations, and the run was stopped at the start of its second pass for session time
-(`runs/route-third.rst`). No routed database, GDS or whole `signoff` run on a final database exists yet
-(`signoff/pending`).
+The block is **not signed off**. It has been taken through scan, the clock tree, global and detailed routing, fill
+and GDS, and judged by one whole `signoff run signoff/gju.toml` in the three modes (`func`, `shift`, `mbist`), which
+ended **SIGNOFF FAIL** (`runs/signoff.csv`, `runs/route-fourth.rst`). Detailed routing ran one pass of the router
+only (1 h 46 min at 14 threads), so the layout still holds the router's unrepaired violations, and every layout and
+deck check that sees them is open. The netlist checks pass: the final netlist matches the synthesised netlist and
+the RTL, the scan chains shift and the BIST flags a faulty macro by its index on the final netlist, and power and
+static IR drop pass. Setup at the slow corner is 57 ps short, hold at the fast corner 10 ps, and hold in the shift
+mode 313 ps.
+
+The run's verdict breaks down as follows. Fourteen checks failed only because `signoff/pending` still held rows for
+them from before the final database existed (gatesim, equiv, rtl, placement, macros, grid, antenna, power, ir,
+corners, parasitics, sdc, exceptions, record); each of them passed, and the rows are removed. Nine checks ended open
+on their pending rows. Two of them, structure and crossings, needed entries in the configuration that only the final
+netlist could show (the lockup latch, the record bits that no run can set, the APB inputs that the register map does
+not read, and the APB handshake's crossings); the entries were added after the run, and
+`signoff run --only structure,crossings` passes them. Seven stay open, each with its figure and reason in
+`signoff/pending`: routing, drc, lvs, slack, clocks, electrical and constrained.
 
 ## Targets and results
 
+Figures from the whole sign-off run name it as "the whole run": `signoff run signoff/gju.toml --record` through
+`make signoff SIGNOFF_FLAGS=--record`, at commit `8b9eb9e`, on the database that the flow built at commit `5fa77b9`
+(the flow's stages before detailed routing from `6a78d8b`).
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, SS, 5% OCV, 30 ps uncertainty | 1.0 ns | global routing of the third tree after repair: WNS -41.2 ps, TNS -43.7 ns over 2,812 endpoints (global-route parasitics; not met; not extracted); the rebuild at `6a78d8b` repeats the repair's figures exactly | `runs/route-second.rst` (`d08e541`), `runs/route-third.rst` |
-| Hold, 8 ps uncertainty, FF | 0 ps | global routing of the third tree: +5.0 ps over both corners after 1,031 more hold buffers (repair's own figure, global-route parasitics) | `runs/route-second.rst` (`d08e541`) |
-| Throughput, cycles per run times lanes | at most 1,024 | 511.94 x 2 = 1,023.9 | `signoff run --only lock,design,bench,coverage,mutants`, commit `f66f351` |
-| Latency, level-B read address to result port | at most 10 cycles | 8 cycles less waits, every record of 11 bench runs | `make latency`, commit `45ac2bc` |
-| Outline | 3:2, long side south, 52% | die 313.2 x 209.5 um, core 308.9 x 205.2 um, aspect 1.505, 52.1% | `make check-targets` on the placed database, commit `f66f351` |
-| SLVT share | at most 25% of cells | 14.1% after placement | `make check-targets`, commit `f66f351` |
-| MBIST, March C- on 18 macros | within 20,000 cycles, fail per macro over APB | 2,565 cycles; a faulty macro is flagged by its own index on RTL and on the clock-tree netlist | bench `+test=bist`; `make bist-netlist`, commit `f63c288` |
-| Scan | 16 chains within two flops | 16 chains of 1,931 to 1,932 flops, all shift on the clock-tree netlist | `make scan-shift`, commit `f63c288` |
-| Coverage | lines and branches at least 90% | lines 100.0%, branches 99.8% | `signoff run --only bench,coverage,mutants`, commit `553e07c` |
-| Static IR drop | at most 2.5% per rail | not measured yet | |
-| Signal layers | M2 to M7 | global routing on M2 to M7 with no overflow; detailed routing's first pass ended with 91,903 violations, no routed database yet | `runs/route-third.rst` (`5f5bcec`) |
-| Cells | about 48,000 placed (estimate) | 125,182 after synthesis, 135,604 after the third tree with 4,995 hold buffers | `runs/lanes.rst`, `runs/cts-first.rst`, commit `e25ef69` |
+| Core clock, SS, 5% OCV, 30 ps uncertainty | 1.0 ns | WNS -57.4 ps, 2,422 of 63,401 endpoints, -40.44 ns in all, with extracted parasitics of the first-pass routing; not met | the whole run (slack) |
+| Hold, 8 ps uncertainty, FF | 0 ps | -10.0 ps in `func` and `mbist` (9 endpoints); -221 ps in `shift` at FF and -313 ps at SS on the APB handshake's pclk-to-core paths; not met | the whole run (slack) |
+| Throughput, cycles per run times lanes | at most 1,024 | 511.94 x 2 = 1,023.9 | the whole run (bench) |
+| Latency, level-B read address to result port | at most 10 cycles | 8 cycles less waits, every record of the 11 bench runs that send records (of 12) | `make latency` in `make signoff` (started at `8b9eb9e`) |
+| Outline | 3:2, long side south, 52% | die 313.2 x 209.5 um, core 308.9 x 205.2 um, aspect 1.505; 52.1% at floorplan, 55.2% after routing | the whole run (placement); `make check-targets`, commit `0576747` |
+| SLVT share | at most 25% of cells | 14.65% (20,184 of 137,799 cells) | `make check-targets` on `6_final.odb`, commit `0576747` |
+| MBIST, March C- on 18 macros | within 20,000 cycles, fail per macro over APB | 2,565 cycles; on the final netlist a faulty run-store macro (level A and level B) and a faulty staging macro are each flagged by their own index, and no macro without a fault | the whole run (bench); `make bist-netlist` on `6_final.v` in `make signoff` (started at `8b9eb9e`) |
+| Scan | 16 chains within two flops | 16 chains of 1,931 to 1,932 flops, all shift on the final netlist | `make scan-shift` on `6_final.v` in `make signoff` (started at `8b9eb9e`) |
+| Coverage | lines and branches at least 90% | lines 100.0%, branches 99.8% | the whole run (coverage) |
+| Static IR drop | at most 2.5% per rail | 1.28% (9.0 mV), at 133.6 mW on the bench workload; an estimate, since the SRAMs' power is what their typical-only Liberty states | the whole run (ir, power) |
+| Signal layers | M2 to M7 | routed on M2 to M7 with no open, M1 reached only by vias onto pins and patches; 64,348 rule violations and 10,768 shorts left by the first pass | the whole run (routing); `make check-targets`, commit `0576747` |
+| Cells | about 48,000 placed (estimate) | 125,164 after synthesis, 137,799 placed after routing | the whole run (size, placement) |
 
-Figures at global routing and before rest on estimated wire parasitics (placement or global-route) and on the
-SRAMs' typical-only Liberty, so they are estimates.
+Timing figures with the SRAMs on a path rest on their typical-only Liberty, and every figure rests on a layout with
+shorts, so they are estimates until the routing is clean.
 
 ## RTL freeze
 
@@ -46,26 +60,44 @@ misses by 32 to 44 ps after the tree (`runs/place-third.rst`, `runs/cts-first.rs
 
 Closed: the specification and review table (`doc/`), the reference and cycle models (`model/`), the full RTL at two
 lanes with its unit benches, the top-level testbench (12 runs, all passing), coverage, mutants, constraints for the
-three modes, the flow through placement on the designed floorplan, scan stitching, and the clock tree with the SRAM
-clocks fed ahead of their registers.
+three modes, the flow from synthesis to GDS on the designed floorplan, scan stitching, the clock tree, and the project's own checks on the final netlist (scan shift, BIST fault
+simulation, targets, four-state reset check). In the whole run, the netlist checks (equivalence with the synthesised
+netlist and with the RTL, gate-level simulation), placement, macros, grid, antenna, power, IR drop, corners,
+parasitics, SDC and exceptions pass.
 
-Open, each with its reason in `signoff/pending`: setup after global routing, detailed routing, GDS and every layout,
-timing and deck check of `signoff`, the SRAM clock lead (5 to 25 ps ahead for twelve pins, up to 70 ps behind for
-six, against the planned 50 ps ahead), and the gap between the synthesized size and the 48,000-cell estimate. The tree is
-the tool's own H-tree from the west-edge root, not the planned trunk with a branch per channel. The block is flat, so
-flat timing across a hierarchy does not apply. `.ci/run` passed all six of its steps at commit `219904b`, from a clean
-clone with an empty home folder.
+Open, each with its figure and reason in `signoff/pending`: detailed routing beyond its first pass, and with it the
+routing, DRC and LVS checks; setup (-57 ps) and hold (-10 ps, and -313 ps in the shift mode, where the pclk tree is
+not balanced to the core clock's); 606 pins over the slew limit at SS and 152 clock pins over the typical-corner clock
+slew limit; input buffers on the scan inputs; input and output delays of the scan ports in the functional and MBIST
+constraints; the SRAM clock lead (5 to 25 ps ahead for twelve pins, up to 70 ps behind for six, against the planned
+50 ps ahead, from `make clock-report` on the clock-tree database); and the gap between the synthesized size and the 48,000-cell estimate. The tree is the tool's own
+H-tree from the west-edge root, not the planned trunk with a branch per channel. The block is flat, so flat timing
+across a hierarchy does not apply. `.ci/run` passed all six of its steps at commit `8b9eb9e` (40 minutes), from a
+clean clone with an empty home folder.
+
+`make signoff SIGNOFF_FLAGS=--record`, started at commit `8b9eb9e` on the built database, ran the sign-off command and
+then every project check: latency, scan shift, the BIST fault simulation and the four-state reset check passed, and
+the hand-off views were built (GDS, LEF abstract, netlist with and without supplies, SPEF and Liberty at the slow,
+typical and fast corners, SDC for each mode, in `build/views/`; their checks are not written yet). The targets check failed there on its two layer rows, because it
+counted the vias that land on M1 pins as routing on M1; the rule was corrected at commit `0576747`
+(`checks/targets/README.rst`), and `make check-targets` on the same database then passed all 23 targets. That run of
+`make signoff` ended with a failure, from the sign-off verdict and the targets check, and no later run of it has been
+made.
 
 Known weaknesses of the checks: the mutant check passes (by the design's own bench, 93.3% of all drawn mutants and
-95.0% of the control mutants are caught, in a run of `signoff run --only bench,coverage,mutants` at commit
-`553e07c`), but three mutants survive, none of them with a test. Survivor 4, in the merge tree root's compare of its
-first input row against its lowest feedback row, cannot be seen at the block's ports with two lanes
-(`doc/merge_levels.rst`). Survivor 95, in the beat buffer's idle flag, is equivalent to the design in every state
-reachable from reset (`doc/merge_levels.rst`). Survivor 14, in the reducer's beat maximum, reaches a record only in
-test mode, where the ports carry no specified result (`doc/join.rst`). The proofs behind 95 and 14 were run outside
-the repository and are not committed. Detailed routing's first pass on the clock-tree database takes 8.4 times the CPU time of the same
-pass on the placed database. Moving the clock nets onto the signal layers did not change it (21,790 violations at 30%
-of the pass against 21,610), nor did removing the 6,026 hold buffers (20,672); the cause is not found yet.
+95.0% of the control mutants are caught, in the whole run), but three mutants survive, none of them with a test.
+Survivor 4, in the merge tree root's compare of its first input row against its lowest feedback row, cannot be seen at
+the block's ports with two lanes (`doc/merge_levels.rst`). Survivor 95, in the beat buffer's idle flag, is equivalent
+to the design in every state reachable from reset (`doc/merge_levels.rst`). Survivor 14, in the reducer's beat
+maximum, reaches a record only in test mode, where the ports carry no specified result (`doc/join.rst`). The proofs
+behind 95 and 14 were run outside the repository and are not committed. The DRC deck ran on 135 of the die's 672
+windows, as sign-off draws them; the other windows were not checked.
+
+Routing cost: the router's first pass takes 22.5 CPU-hours on this block. Its violations sit in a band of rows just
+south of the level-A macros, packed to 63 to 67% of the free area where the southern third of the core holds 25 to
+38%, and mostly on M2, which carries a quarter of the global route's demand (`runs/route-fourth.rst`). Holding M2
+back in the global router cut the first pass's violations at its 30% mark by 9.5% in a probe; spreading the band
+needs placement to run again, which this layout has not had.
 
 ## Building
 
@@ -76,8 +108,9 @@ the stages after it need jemalloc (Debian package `libjemalloc2`), which `flow/o
     .ci/run                      # the continuous-integration checks
     make place                   # synthesis, floorplan and placement in build/flow (4 threads)
     make cts grt                 # clock tree (8 threads), global routing with repair (12 threads)
-    make route finish            # detailed routing and GDS (14 threads, alone on the machine)
+    make route finish            # first pass of detailed routing and GDS (14 threads, alone on the machine)
     make signoff                 # rebuild what is out of date, signoff run, and the project's own checks
+    make signoff SIGNOFF_FLAGS=--record    # the same, writing the run's figures to runs/signoff.csv
     make check-targets scan-shift bist-netlist latency xcheck    # the project's own checks one by one
     make clock-report            # insertion delay and skew by region
     make tree-reports            # timing after the tree, with global-route parasitics
