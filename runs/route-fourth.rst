@@ -77,13 +77,14 @@ here. ``flow/probe/cells.tcl`` wrote the placed cells of the global-route databa
           0.60-0.62     52       6849     131.7
           0.65-0.86     52      13435     258.4
 
-Five rows of tiles, from 62 to 112 um, just south of the level-A macro rows, hold 27,153 of the 49,941 markers
-(54%), and there the cells fill 63 to 67% of the free area, with single tiles at 0.78 to 0.86; the tenth of the
-tiles above 0.65 has twice the violations per tile of the tenths around the block's mean. The southern third of the
-core, from 2 to 62 um, is filled to only 25 to 38%. The global placer's target density is 0.60 (``PLACE_DENSITY``),
-and the clock buffers of the tree, with the 6,026 hold buffers and 1,170 repair buffers that the repairs after the
-tree and after global routing add, go in beside the cells they serve, which lifts the band above that target. The markers are mostly on M2 (7,859 end-of-line keep-outs,
-5,885 shorts, 5,112 rechecks and 4,578 end-of-line spacings), where every pin on M1 is reached.
+Five rows of tiles, from 62 to 112 um, just south of the level-A macro rows, hold 27,153 of the 49,941 markers (54%),
+and there the cells fill 63 to 67% of the free area, with single tiles at 0.78 to 0.86; the tenth of the tiles above
+0.65 has twice the violations per tile of the tenths around the block's mean. The southern third of the core, from 2
+to 62 um, is filled to only 25 to 38%. The global placer's target density is 0.60 (``PLACE_DENSITY``), and the clock
+buffers of the tree, with the 6,026 hold buffers and 1,170 repair buffers that the repairs after the tree and after
+global routing add, go in beside the cells they serve, which lifts the band above that target. The markers are mostly
+on M2 (7,859 end-of-line keep-outs, 5,885 shorts, 5,112 rechecks and 4,578 end-of-line spacings), where every pin on
+M1 is reached.
 
 So the router's cost has two causes that can be measured: a band of rows packed well above the block's mean, and M2
 carrying the largest share of the global route's demand. Neither was changed in this session, since each needs
@@ -157,12 +158,11 @@ jemalloc, from 00:51 UTC beside the whole sign-off run, and it was stopped at it
 
 That is 9.5% fewer violations than with the flat setting (21,790 at the same mark in the third record's probe). The
 process had spent 2 h 13 min of CPU time from the start of the pass to the 30% mark (sampled every 30 s with ``ps``);
-the flat-setting probe's CPU time was not sampled, and the two elapsed times (36:25 at four threads on a shared machine
-against 14:30 at fourteen threads alone) cannot be set against each other. While the probe was in its second batch (29 GB by
-its own count) beside the sign-off run, the swap file came to hold 10 GB; the probe is not to run beside a whole
-sign-off run again. Holding M2 back is worth keeping, but it
-alone does not make the first pass cheap; the dense band of rows is the larger lever, and the next placement
-has to spread it.
+the flat-setting probe's CPU time was not sampled, and the two elapsed times (36:25 at four threads on a shared
+machine against 14:30 at fourteen threads alone) cannot be set against each other. While the probe was in its second
+batch (29 GB by its own count) beside the sign-off run, the swap file came to hold 10 GB; the probe is not to run
+beside a whole sign-off run again. Holding M2 back is worth keeping, but it alone does not make the first pass cheap;
+the dense band of rows is the larger lever, and the next placement has to spread it.
 
 The first whole sign-off run
 ----------------------------
@@ -208,10 +208,10 @@ What stays open, with the figures in ``signoff/pending``:
 - constrained: the scan ports have no input or output delay in the functional and MBIST constraints.
 
 The checks that passed on this database: the final netlist against the synthesised one (equiv) and against the RTL
-(rtl), both with scan and test mode held off, the gate-level simulation (24 of 25 items, the 25th the stale row), placement (137,799
-cells, 55.5% of the core), macros, grid, antenna, corners, parasitics, SDC, exceptions, power (133.6 mW on the bench
-workload, 80.5 mW of it the SRAMs' typical-only Liberty figure, so an estimate) and static IR drop (1.28%, 9.0 mV,
-fed at the 232 points of ``signoff/gju.sources.toml``).
+(rtl), both with scan and test mode held off, the gate-level simulation (24 of 25 items, the 25th the stale row),
+placement (137,799 cells, 55.5% of the core), macros, grid, antenna, corners, parasitics, SDC, exceptions, power
+(133.6 mW on the bench workload, 80.5 mW of it the SRAMs' typical-only Liberty figure, so an estimate) and static IR
+drop (1.28%, 9.0 mV, fed at the 232 points of ``signoff/gju.sources.toml``).
 
 The worst setup path at SS, from the whole run's ``timing/func/SS/setup.rpt`` (clock network rows between the root
 and the leaf buffers left out):

@@ -60,29 +60,29 @@ misses by 32 to 44 ps after the tree (`runs/place-third.rst`, `runs/cts-first.rs
 
 Closed: the specification and review table (`doc/`), the reference and cycle models (`model/`), the full RTL at two
 lanes with its unit benches, the top-level testbench (12 runs, all passing), coverage, mutants, constraints for the
-three modes, the flow from synthesis to GDS on the designed floorplan, scan stitching, the clock tree, and the project's own checks on the final netlist (scan shift, BIST fault
-simulation, targets, four-state reset check). In the whole run, the netlist checks (equivalence with the synthesised
-netlist and with the RTL, gate-level simulation), placement, macros, grid, antenna, power, IR drop, corners,
-parasitics, SDC and exceptions pass.
+three modes, the flow from synthesis to GDS on the designed floorplan, scan stitching, the clock tree, and the
+project's own checks on the final netlist (scan shift, BIST fault simulation, targets, four-state reset check). In the
+whole run, the netlist checks (equivalence with the synthesised netlist and with the RTL, gate-level simulation),
+placement, macros, grid, antenna, power, IR drop, corners, parasitics, SDC and exceptions pass.
 
 Open, each with its figure and reason in `signoff/pending`: detailed routing beyond its first pass, and with it the
 routing, DRC and LVS checks; setup (-57 ps) and hold (-10 ps, and -313 ps in the shift mode, where the pclk tree is
 not balanced to the core clock's); 606 pins over the slew limit at SS and 152 clock pins over the typical-corner clock
 slew limit; input buffers on the scan inputs; input and output delays of the scan ports in the functional and MBIST
-constraints; the SRAM clock lead (5 to 25 ps ahead for twelve pins, up to 70 ps behind for six, against the planned
-50 ps ahead, from `make clock-report` on the clock-tree database); and the gap between the synthesized size and the 48,000-cell estimate. The tree is the tool's own
-H-tree from the west-edge root, not the planned trunk with a branch per channel. The block is flat, so flat timing
-across a hierarchy does not apply. `.ci/run` passed all six of its steps at commit `8b9eb9e` (40 minutes), from a
-clean clone with an empty home folder.
+constraints; the SRAM clock lead (5 to 25 ps ahead for twelve pins, up to 70 ps behind for six, against the planned 50
+ps ahead, from `make clock-report` on the clock-tree database); and the gap between the synthesized size and the
+48,000-cell estimate. The tree is the tool's own H-tree from the west-edge root, not the planned trunk with a branch
+per channel. The block is flat, so flat timing across a hierarchy does not apply. `.ci/run` passed all six of its
+steps at commit `8b9eb9e` (40 minutes), from a clean clone with an empty home folder.
 
 `make signoff SIGNOFF_FLAGS=--record`, started at commit `8b9eb9e` on the built database, ran the sign-off command and
 then every project check: latency, scan shift, the BIST fault simulation and the four-state reset check passed, and
 the hand-off views were built (GDS, LEF abstract, netlist with and without supplies, SPEF and Liberty at the slow,
-typical and fast corners, SDC for each mode, in `build/views/`; their checks are not written yet). The targets check failed there on its two layer rows, because it
-counted the vias that land on M1 pins as routing on M1; the rule was corrected at commit `0576747`
-(`checks/targets/README.rst`), and `make check-targets` on the same database then passed all 23 targets. That run of
-`make signoff` ended with a failure, from the sign-off verdict and the targets check, and no later run of it has been
-made.
+typical and fast corners, SDC for each mode, in `build/views/`; their checks are not written yet). The targets check
+failed there on its two layer rows, because it counted the vias that land on M1 pins as routing on M1; the rule was
+corrected at commit `0576747` (`checks/targets/README.rst`), and `make check-targets` on the same database then passed
+all 23 targets. That run of `make signoff` ended with a failure, from the sign-off verdict and the targets check, and
+no later run of it has been made.
 
 Known weaknesses of the checks: the mutant check passes (by the design's own bench, 93.3% of all drawn mutants and
 95.0% of the control mutants are caught, in the whole run), but three mutants survive, none of them with a test.
