@@ -1,7 +1,7 @@
 Fourth routing: the first pass written out, GDS and the first whole sign-off run
 ================================================================================
 
-The build folder of the third routing record (``runs/route-third.rst``) survived into this session, with its
+The build folder of the third routing record (``runs/route-third.rst``) survived into this run, with its
 global-route database (``5_1_grt.odb``) of commit ``6a78d8b``. Nothing before detailed routing ran again: the flow's
 dry run found every stage up to global routing up to date.
 
@@ -87,7 +87,7 @@ on M2 (7,859 end-of-line keep-outs, 5,885 shorts, 5,112 rechecks and 4,578 end-o
 M1 is reached.
 
 So the router's cost has two causes that can be measured: a band of rows packed well above the block's mean, and M2
-carrying the largest share of the global route's demand. Neither was changed in this session, since each needs
+carrying the largest share of the global route's demand. Neither was changed for this run, since each needs
 placement or global routing to run again, and the whole sign-off run on the first-pass database came first.
 
 Layer capacity on M2
