@@ -73,7 +73,7 @@ constraints; the SRAM clock lead (5 to 25 ps ahead for twelve pins, up to 70 ps 
 ps ahead, from `make clock-report` on the clock-tree database); and the gap between the synthesized size and the
 48,000-cell estimate. The tree is the tool's own H-tree from the west-edge root, not the planned trunk with a branch
 per channel. The block is flat, so flat timing across a hierarchy does not apply. `.ci/run` passed all six of its
-steps at commit `8b9eb9e` (40 minutes), from a clean clone with an empty home folder.
+steps at commit `935bb9b` (36 minutes), from a clean clone with an empty home folder.
 
 `make signoff SIGNOFF_FLAGS=--record`, started at commit `8b9eb9e` on the built database, ran the sign-off command and
 then every project check: latency, scan shift, the BIST fault simulation and the four-state reset check passed, and
