@@ -22,7 +22,7 @@ module gju_head_array #(
   output                    first_valid,
   output                    first_parity,
   output [31:0]             first_key,
-  output [SEGMENT_BITS-1:0] first_segment,
+  output [SEGMENTS-1:0]     first_segment_select,
   output [SLOT_BITS-1:0]    first_slot,
   output                    first_next_valid
 );
@@ -41,6 +41,11 @@ module gju_head_array #(
   // compares start from registers. When NEXT moves up, the segment's NEXT is refilled from its
   // list or from a row landing for it.
   wire [SEGMENT_BITS-1:0] popped_segment = fields[2*WIDTH +: SEGMENT_BITS];
+
+  // Entry 0 also keeps its segment one-hot, for the segment buffer's selects. Its sources are
+  // decoded from registers, so that the decode runs beside the compares.
+  wire [SEGMENTS-1:0] behind_select = {{(SEGMENTS-1){1'b0}}, 1'b1} << fields[3*WIDTH +: SEGMENT_BITS];
+  wire [SEGMENTS-1:0] landing_select = {{(SEGMENTS-1){1'b0}}, 1'b1} << landing_segment;
 
   // A rank refilled from the list comes from a long store read, so it is registered and written
   // into its entry in the next cycle. Entry 0 takes it through a bypass until then.
@@ -170,13 +175,24 @@ module gju_head_array #(
 
       assign valids[entry+2] = valid;
       assign fields[WIDTH*(entry+2) +: WIDTH] = field;
+
+      if (entry == 0) begin : g_select
+        reg [SEGMENTS-1:0] select;
+
+        // NEXT keeps the popped segment, which is this entry's own.
+        always @(posedge clk)
+          select <= (behind_select & {SEGMENTS{from_behind}})
+                  | (select & {SEGMENTS{from_here | take_next}})
+                  | (landing_select & {SEGMENTS{take_landing}});
+
+        assign first_segment_select = select;
+      end
     end
   endgenerate
 
   assign first_valid = valids[2];
   assign first_parity = fields[2*WIDTH+RANK_WIDTH-1];
   assign first_key = fields[2*WIDTH+SEGMENT_BITS +: 32];
-  assign first_segment = popped_segment;
   assign first_slot = fields[2*WIDTH+RANK_WIDTH +: SLOT_BITS];
   assign first_next_valid = valids[2] & fields[3*WIDTH-1];
 
@@ -193,6 +209,8 @@ module gju_head_array #(
         else $error("head array: removal while empty");
       assert (!(remove & ((insert_next & next_ahead[0]) | (insert_landing & landing_ahead[0]))))
         else $error("head array: new key below the removed head");
+      assert (!(valids[2] & (first_segment_select != ({{(SEGMENTS-1){1'b0}}, 1'b1} << popped_segment))))
+        else $error("head array: segment select out of step");
     end
   end
 

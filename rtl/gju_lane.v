@@ -344,7 +344,7 @@ module gju_lane #(
   wire                    first_valid;
   wire                    first_parity;
   wire [31:0]             first_key;
-  wire [SEGMENT_BITS-1:0] first_segment;
+  wire [SEGMENTS-1:0]     popped_segment;
   wire [SLOT_BITS-1:0]    first_slot;
   wire [SLOT_BITS-1:0]    pop_next_slot;
   wire [SEGMENTS-1:0]     head_valid;
@@ -362,13 +362,6 @@ module gju_lane #(
   wire pop = first_valid & safe & started & ~queue_second_valid;
   wire run_end = pop & (pop_count == LAST_ROW);
 
-  // A segment popped with no NEXT becomes tied, and every tie ends with the first pop of a
-  // higher key. The bit matters only while the HEAD is empty, which it can become only
-  // through such a pop. With the start lead no higher key leaves while a tied segment is
-  // empty, so the end of a tie is never reached in operation. It is kept so that the rule
-  // stays safe without the lead argument.
-  wire [SEGMENTS-1:0] popped_segment = {{(SEGMENTS-1){1'b0}}, 1'b1} << first_segment;
-
   always @(posedge clk) begin
     if (rst) begin
       pop_parity <= 1'b0;
@@ -380,6 +373,11 @@ module gju_lane #(
     end
   end
 
+  // A segment popped with no NEXT becomes tied, and every tie ends with the first pop of a
+  // higher key. The bit matters only while the HEAD is empty, which it can become only
+  // through such a pop. With the start lead no higher key leaves while a tied segment is
+  // empty, so the end of a tie is never reached in operation. It is kept so that the rule
+  // stays safe without the lead argument.
   always @(posedge clk) begin
     if (rst | run_end) begin
       segment_done <= {SEGMENTS{1'b0}};
@@ -414,7 +412,7 @@ module gju_lane #(
     .landing_slot    (tag_slot[2]),
     .landing_row     (landing_row),
     .pop             (pop),
-    .pop_segment     (first_segment),
+    .pop_select      (popped_segment),
     .pop_slot        (first_slot),
     .head_valid      (head_valid),
     .pop_row         (pop_row),
@@ -432,27 +430,27 @@ module gju_lane #(
     .SEGMENT_BITS (SEGMENT_BITS),
     .SLOT_BITS    (SLOT_BITS)
   ) u_heads (
-    .clk              (clk),
-    .rst              (rst),
-    .pop_parity       (pop_parity),
-    .remove           (pop),
-    .insert_next      (pop & first_next_valid),
-    .next_slot        (pop_next_slot),
-    .list_valid       (pop_list_valid),
-    .list_rank        (pop_list_rank),
-    .landing          (landing),
-    .landing_next     (landing_next),
-    .insert_landing   (landing_head),
-    .landing_parity   (tag_parity[2]),
-    .landing_key      (landing_data[63:32]),
-    .landing_segment  (tag_segment[2]),
-    .landing_slot     (tag_slot[2]),
-    .first_valid      (first_valid),
-    .first_parity     (first_parity),
-    .first_key        (first_key),
-    .first_segment    (first_segment),
-    .first_slot       (first_slot),
-    .first_next_valid (first_next_valid)
+    .clk                  (clk),
+    .rst                  (rst),
+    .pop_parity           (pop_parity),
+    .remove               (pop),
+    .insert_next          (pop & first_next_valid),
+    .next_slot            (pop_next_slot),
+    .list_valid           (pop_list_valid),
+    .list_rank            (pop_list_rank),
+    .landing              (landing),
+    .landing_next         (landing_next),
+    .insert_landing       (landing_head),
+    .landing_parity       (tag_parity[2]),
+    .landing_key          (landing_data[63:32]),
+    .landing_segment      (tag_segment[2]),
+    .landing_slot         (tag_slot[2]),
+    .first_valid          (first_valid),
+    .first_parity         (first_parity),
+    .first_key            (first_key),
+    .first_segment_select (popped_segment),
+    .first_slot           (first_slot),
+    .first_next_valid     (first_next_valid)
   );
 
   // OUTPUT QUEUE

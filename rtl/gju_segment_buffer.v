@@ -16,7 +16,7 @@ module gju_segment_buffer #(
   input  [SLOT_BITS-1:0]    landing_slot,
   input  [65:0]             landing_row,
   input                     pop,
-  input  [SEGMENT_BITS-1:0] pop_segment,
+  input  [SEGMENTS-1:0]     pop_select,
   input  [SLOT_BITS-1:0]    pop_slot,
   output [SEGMENTS-1:0]     head_valid,
   output [64:0]             pop_row,
@@ -68,7 +68,8 @@ module gju_segment_buffer #(
 
   // POPPED AND LANDING SEGMENTS
   // Selects are decoded AND-OR trees, because an indexed part-select of a wide vector maps to
-  // a barrel shifter.
+  // a barrel shifter. The popped segment comes one-hot from a register of the head array, so
+  // that no decode sits ahead of the list read.
   reg [SLOT_BITS-1:0] pop_next;
   reg [SLOT_BITS-1:0] pop_first;
   reg                 next_valid_select;
@@ -87,10 +88,10 @@ module gju_segment_buffer #(
     landing_last = {SLOT_BITS{1'b0}};
     landing_listed = 1'b0;
     for (segment_index = 0; segment_index < SEGMENTS; segment_index = segment_index + 1) begin
-      pop_next = pop_next | (next_slots[SLOT_BITS*segment_index +: SLOT_BITS] & {SLOT_BITS{pop_segment == segment_index}});
-      pop_first = pop_first | (list_firsts[SLOT_BITS*segment_index +: SLOT_BITS] & {SLOT_BITS{pop_segment == segment_index}});
-      next_valid_select = next_valid_select | (next_valid[segment_index] & (pop_segment == segment_index));
-      pop_listed = pop_listed | (~list_empty[segment_index] & (pop_segment == segment_index));
+      pop_next = pop_next | (next_slots[SLOT_BITS*segment_index +: SLOT_BITS] & {SLOT_BITS{pop_select[segment_index]}});
+      pop_first = pop_first | (list_firsts[SLOT_BITS*segment_index +: SLOT_BITS] & {SLOT_BITS{pop_select[segment_index]}});
+      next_valid_select = next_valid_select | (next_valid[segment_index] & pop_select[segment_index]);
+      pop_listed = pop_listed | (~list_empty[segment_index] & pop_select[segment_index]);
       landing_behind = landing_behind | (head_valid[segment_index] & ~next_valid[segment_index] & (landing_segment == segment_index));
       landing_last = landing_last | (list_lasts[SLOT_BITS*segment_index +: SLOT_BITS] & {SLOT_BITS{landing_segment == segment_index}});
       landing_listed = landing_listed | (~list_empty[segment_index] & (landing_segment == segment_index));
@@ -143,7 +144,7 @@ module gju_segment_buffer #(
       reg [SLOT_BITS-1:0] last;
       reg                 empty;
 
-      wire popped = pop & (pop_segment == segment);
+      wire popped = pop & pop_select[segment];
       wire arriving = landing & (landing_segment == segment);
       wire advance = popped & next_full;
       wire single = first == last;
@@ -231,7 +232,7 @@ module gju_segment_buffer #(
         else $error("segment buffer: read issued with no free slot");
       assert (!(landing & |(slot_frees & ({{(SLOTS-1){1'b0}}, 1'b1} << landing_slot))))
         else $error("segment buffer: row lands in a free slot");
-      assert (!(pop & ~|(head_valid & ({{(SEGMENTS-1){1'b0}}, 1'b1} << pop_segment))))
+      assert (!(pop & ~|(head_valid & pop_select)))
         else $error("segment buffer: pop from an empty HEAD");
     end
   end
