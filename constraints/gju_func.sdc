@@ -10,5 +10,15 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/gju_ports.sdc
+
+# SCAN PORTS
+# The scan ports stay connected to the test controller in functional
+# operation, so they get the stream ports' budgets.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 500 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 400 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
 source constraints/gju_resets.sdc
 source constraints/gju_crossings.sdc
