@@ -256,7 +256,22 @@ proc gju_scan::stitch { } {
     if { $scan_in eq "NULL" || $scan_out eq "NULL" } {
       error "Scan: no port scan_in\[$i\] or scan_out\[$i\]"
     }
-    set previous [$scan_in getNet]
+    # An input buffer at the port drives the chain, on a net of its own.
+    set port_net [$scan_in getNet]
+    if { $port_net eq "NULL" } {
+      error "Scan: port scan_in\[$i\] has no net"
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$i"]
+    [$buffer findITerm A] connect $port_net
+    set previous [odb::dbNet_create $block "scan_in_buffer_${i}_out"]
+    [$buffer findITerm Y] connect $previous
+    set box [$scan_in getBBox]
+    set core_area [$block getCoreArea]
+    set master [$buffer getMaster]
+    set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core_area xMin]), [$core_area xMax] - [$master getWidth]) }]
+    set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core_area yMin]), [$core_area yMax] - [$master getHeight]) }]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     set previous_inst ""
     set flops 0
     set index 0
