@@ -149,6 +149,71 @@ proc gju_clock::hang_macros { } {
 gju_clock::hang_macros
 global_connect
 
+# APB CLOCK DELAY
+# In the shift mode both clocks come from one tester source and are timed as
+# one system, so the APB handshake's paths between the two domains need the
+# pclk tree to reach its registers when the core tree reaches the register
+# file. The pclk tree is shallow, so a chain of buffers at its root makes up
+# the difference at the slow corner.
+proc gju_clock::arrivals { clock pattern } {
+  set sum 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { [gju_scan::clock_root $iterm] ne $clock || ![string match $pattern [[$iterm getInst] getName]] } {
+      continue
+    }
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+    incr count
+  }
+  if { $count == 0 } {
+    error "Clock: no $clock registers match $pattern"
+  }
+  return [list $count [expr { $sum / $count }]]
+}
+
+proc gju_clock::delay_pclk { } {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm pclk] getNet]
+  set sinks [$port_net getITerms]
+  if { [llength $sinks] != 1 } {
+    error "Clock: pclk drives [llength $sinks] pins, expected its tree's root buffer"
+  }
+  set root [[lindex $sinks 0] getInst]
+  lassign [$root getLocation] x y
+  lassign [arrivals clk u_regfile.*] core_count target
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set stages 0
+  while { 1 } {
+    lassign [arrivals pclk *] count mean
+    puts [format "Clock: pclk registers at %.1f ps with %d delay stages, register file's %d core registers at %.1f ps" \
+      $mean $stages $core_count $target]
+    if { $mean >= $target - 10.0 || $stages >= 40 } {
+      break
+    }
+    # Each stage goes between the port's net and the tree's root buffer.
+    set input [$root findITerm A]
+    set net [$input getNet]
+    set stage [odb::dbInst_create $block $master "pclk_delay_$stages"]
+    set output [odb::dbNet_create $block "pclk_delay_${stages}_out"]
+    $input disconnect
+    [$stage findITerm A] connect $net
+    [$stage findITerm Y] connect $output
+    $input connect $output
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
+    set root $stage
+    estimate_parasitics -placement
+    incr stages
+  }
+  if { $mean < $target - 10.0 } {
+    error "Clock: pclk still [format %.1f [expr { $target - $mean }]] ps ahead after $stages stages"
+  }
+}
+
+gju_clock::delay_pclk
+global_connect
+
 
 # The SDC again, now that the tree is built: port budgets count from the
 # registers' mean clock arrival.
