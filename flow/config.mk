@@ -64,7 +64,10 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export PDN_TCL = $(PROJECT_FLOW)/pdn.tcl
 
 # PLACEMENT
-export PLACE_DENSITY          = 0.60
+# The rows south of the run-store macros came out at 63 to 67% after the tree
+# and repairs at 0.60, and held most of the detailed router's violations
+# (runs/route-fourth.rst). At 0.55 they still reached 61% after the tree.
+export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_FLOW)/place.tcl
@@ -84,6 +87,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST       = BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 5
+# Repairs see estimated parasitics. The extracted ones of the first routing
+# put 606 pins over the 320 ps slew limit at SS, worst 427 ps, so the repairs
+# aim a fifth below the limits (runs/route-fourth.rst).
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 
 # ROUTING AND FINISHING
 # Timing is repaired again with global-route parasitics, which put the third
@@ -94,6 +102,8 @@ export HOLD_SLACK_MARGIN  = 5
 # worst endpoint only and skips the last gasp, to bound its run time.
 export TNS_END_PERCENT = 0
 export SKIP_LAST_GASP  = 1
+# Layer capacities for the global router (runs/route-fourth.rst).
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/grt_pre.tcl
 # Detailed routing runs under jemalloc (flow/openroad_route.sh). Its first
 # pass alone takes over two hours at 14 threads on this block, so the run
 # ends after that pass with a routed database and its violations listed,
@@ -112,5 +122,6 @@ FLOW_RESULTS = $(WORK_HOME)/results/asap7/gju/$(or $(FLOW_VARIANT),base)
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(PROJECT_FLOW)/floorplan.tcl $(PROJECT_FLOW)/pins.tcl \
   $(PROJECT_FLOW)/scan_swap.tcl $(PROJECT_FLOW)/rc.tcl $(PROJECT_FLOW)/gju.sdc $(wildcard constraints/*.sdc)
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(PROJECT_FLOW)/place.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(PROJECT_FLOW)/grt_pre.tcl
 $(FLOW_RESULTS)/4_1_cts.odb: $(PROJECT_FLOW)/cts_pre.tcl $(PROJECT_FLOW)/cts_post.tcl $(PROJECT_FLOW)/scan_stitch.tcl
 $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil: $(PROJECT_FLOW)/synth_bind.tcl $(PROJECT_FLOW)/gju_icg_asap7.v
