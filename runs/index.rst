@@ -227,3 +227,21 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      - 19,723 (first pass, at 30%, against 21,790)
      -
      - ``route-fourth.rst``
+   * - Fixes of the first sign-off run, placement density 0.55 (trial, frozen RTL, flow changes of ``cf068bf`` at 0.55)
+     - global routing, failed with congestion after its repair
+     - -20.8 (placement); -12.6 (tree)
+     - -0.62 (placement)
+     - +2.0 (tree)
+     - congestion after the repair (GRT-0116)
+     -
+     -
+     - ``route-fifth.rst``
+   * - Fixes of the first sign-off run, placement density 0.50 (``fe0bd87`` RTL, ``cf068bf`` flow)
+     - global routing
+     - -96.5 (placement); -66.0 (tree); -45.4 (global route, flow's repair)
+     - -57.74 (placement)
+     - +5.0 (global route, flow's repair)
+     - 0
+     -
+     -
+     - ``route-fifth.rst``
