@@ -90,7 +90,7 @@ Cell utilization by row of 10 um tiles, from ``flow/probe/cells.tcl`` on the two
 
 The band is down from 67% to 56%, and the south of the core now takes its share. The cost is timing at placement:
 the head array's entries, whose compare and shift logic now spreads further, are the worst paths, and global
-routing's setup repair ended at -45.4 ps with 856 endpoints short, where the fourth run's ended at -46 ps on fewer.
+routing's setup repair ended at -45.4 ps with 856 endpoints short.
 
 ``flow/report_timing.tcl`` read the global-route database after the run and reported the functional mode with
 ideal clocks (the report shows ``clock network delay (ideal)``), so its -45.1 ps on ``scan_out[15]`` is not the
