@@ -53,8 +53,9 @@ shorts, so they are estimates until the routing is clean.
 
 The RTL is frozen at commit `b13906f` (2026-12-20), the last commit that changed `rtl/`, with the outline of the
 first layout: die 313.2 x 209.52 um, core 308.88 x 205.2 um. Later RTL changes need a reason from a report, a review or
-a failing test, named in the commit. The first such change already has its report: the lane head array's compare path
-misses by 32 to 44 ps after the tree (`runs/place-third.rst`, `runs/cts-first.rst`).
+a failing test, named in the commit. The first such change is `fe0bd87` (2026-12-22): entry 0 of the lane head array
+keeps its segment one-hot for the segment buffer's selects, with the whole run's worst setup path as its reason
+(`runs/route-fourth.rst`). The figures in the table above are from the frozen RTL.
 
 ## Status
 
@@ -74,6 +75,15 @@ ps ahead, from `make clock-report` on the clock-tree database); and the gap betw
 48,000-cell estimate. The tree is the tool's own H-tree from the west-edge root, not the planned trunk with a branch
 per channel. The block is flat, so flat timing across a hierarchy does not apply. `.ci/run` passed all six of its
 steps at commit `935bb9b` (36 minutes), from a clean clone with an empty home folder.
+
+Since the whole run, the fixes for its open items went into the RTL, constraints and flow (`fe0bd87` to `cf068bf`):
+the head array change, delays on the scan ports in the functional and MBIST modes, input buffers on the scan inputs,
+a delay chain at the pclk root that brings its registers to the register file's core-clock arrival (487.7 ps against
+473.8 ps at SS), placement density 0.50 and the global router's capacities held back on M2 to M4. One run took them to
+global routing only (`runs/route-fifth.rst`): no overflow, the band south of the macros at most 56% of its rows, and
+setup at -45.4 ps with 856 endpoints after the router's repair, by the flow's own figures. That run also shows the new
+scan output budget failing on chains whose last flop sits far from its port. Nothing of it has been through detailed
+routing or sign-off, so `signoff/pending` still describes the whole run's database.
 
 `make signoff SIGNOFF_FLAGS=--record`, started at commit `8b9eb9e` on the built database, ran the sign-off command and
 then every project check: latency, scan shift, the BIST fault simulation and the four-state reset check passed, and
