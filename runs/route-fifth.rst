@@ -19,6 +19,10 @@ What went in
 - Placement density 0.50 in place of 0.60, the global router's capacities of the M2 probe (0.55, 0.40, 0.30 and 0.15
   on M2, M3, M4 and M5 to M7, ``flow/grt_pre.tcl``), and slew and capacitance repair margins of 20% (``cf068bf``).
 
+On these commits ``signoff run --only mutants`` caught 93.3% of all drawn mutants and 95.0% of the control ones,
+with the same three survivors as before (README), and ``signoff run --early`` on this run's global placement passed
+the constrained check (26 of 26 items) and the SDC check.
+
 A trial at 0.55
 ---------------
 
