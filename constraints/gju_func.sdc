@@ -20,5 +20,12 @@ set_input_delay {*}$outside -max 500 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 400 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
+# With scan_en held low no scan flop selects its scan input, so a scan input
+# reaches no register in this mode. The chain that starts on a pclk register
+# would otherwise fall under the crossing bound below, which counts from the
+# launch without clock latency while the port's budget counts from the core
+# clock's mean arrival: at the slow corner after the tree that reads 44 ps
+# short on a path that does not exist in this mode.
+set_false_path -from $scan_inputs -to [get_clocks pclk]
 source constraints/gju_resets.sdc
 source constraints/gju_crossings.sdc
