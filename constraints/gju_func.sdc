@@ -25,7 +25,9 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 # would otherwise fall under the crossing bound below, which counts from the
 # launch without clock latency while the port's budget counts from the core
 # clock's mean arrival: at the slow corner after the tree that reads 44 ps
-# short on a path that does not exist in this mode.
-set_false_path -from $scan_inputs -to [get_clocks pclk]
+# short on a path that does not exist in this mode. Hold on it is left to
+# the crossing's own exception, so that the flow, which keeps that hold
+# check, repairs it as the shift mode needs.
+set_false_path -setup -from $scan_inputs -to [get_clocks pclk]
 source constraints/gju_resets.sdc
 source constraints/gju_crossings.sdc
