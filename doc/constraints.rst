@@ -95,8 +95,12 @@ the clock-tree databases of ``runs/clock-second.rst`` shows (one corner per sess
      - +13.7 ps
      - +7.4 ps
 
-The builder's tree figures are after the flow's hold repair and the trunk's are before it. The flow repairs hold in
-the functional mode only, where these paths are false for hold, so repair does not reach them either way.
+The builder's tree figures are after the flow's hold repair and the trunk's are before it. Up to the sixth run the
+flow repaired hold with the functional constraints only, where these paths are false for hold, so repair did not
+reach them either way. Since the seventh run the flow's own constraints (``flow/gju.sdc``) set ``gju_crossing_hold``,
+which keeps the hold checks between ``pclk`` and ``clk`` (``gju_crossings.sdc``). Hold between the two clocks is
+checked at the same edges whatever the periods, 1 ns and 10 ns in the flow or 10 ns and 10 ns in shift, so the flow's
+hold repair at both corners now works on the same paths that the shift mode checks, ``scan_in[3]`` among them.
 
 At FF the chain's stages speed up more than the core tree, whose delay is partly wire, and the 5% derate acts on
 about 260 ps of unshared clock path on each side. On the worst path of the builder's tree the request register's
@@ -171,7 +175,8 @@ mode.
 Exceptions
 ----------
 
-Every exception sits right below a comment that gives its reason. There is no clock group and no full false path.
+Every exception sits right below a comment that gives its reason. There is no clock group. The one false path that covers setup is the scan-input exception below, between
+two clocks; none lies inside one clock.
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +199,14 @@ Every exception sits right below a comment that gives its reason. There is no cl
    * - ``set_max_delay 1000 -ignore_clock_latency`` from ``clk`` to ``pclk``, ``set_false_path -hold`` between them
      - ``func``, ``mbist``
      - Acknowledge and read data back to the APB side. See below.
+   * - ``set_false_path -setup -from scan_in`` to ``pclk``
+     - ``func``, ``mbist``
+     - With ``scan_en`` held low no scan flop selects its scan input, so a scan input reaches no register. Chain 3
+       starts on a ``pclk`` register, and without this exception that path falls under the crossing bound, which
+       counts from the launch without clock latency while the port budget counts from the core clock's mean
+       arrival: -44.5 ps at SS on the sixth run's clock tree database (placement parasitics), the endpoint that stalled
+       the flow's setup repair after global routing at -164.6 ps (``runs/route-sixth.rst``). Hold on that path stays
+       under the crossing's own exception.
    * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
      - all
      - Mode selection, as above.
