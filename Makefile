@@ -85,8 +85,9 @@ cts:
 grt: cts
 	$(ORFS_ROUTE) grt
 
-# Detailed routing runs its first pass alone (DETAILED_ROUTE_END_ITERATION in
-# flow/config.mk), then repairs in bounds of ROUTE_PASSES router iterations,
+# Detailed routing runs its first call for a fixed number of iterations
+# (DETAILED_ROUTE_END_ITERATION in flow/config.mk), then, if violations are
+# left, repairs in bounds of ROUTE_PASSES router iterations,
 # each of which writes a database, so that a stopped run loses one bound at
 # most (flow/route_bounds.sh, runs/route-time.rst).
 ROUTE_PASSES ?= 16

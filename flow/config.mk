@@ -103,11 +103,13 @@ export SKIP_LAST_GASP  = 1
 # Layer capacities for the global router (runs/route-fourth.rst).
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/grt_pre.tcl
 # Detailed routing runs under jemalloc (flow/openroad_route.sh). Its first
-# pass alone takes over two hours at 14 threads on this block, so the run
-# ends after that pass with a routed database and its violations listed,
-# which a later run of the router takes up. The router's end pass counts
-# from 0: with 1 it went on into a second pass.
-export DETAILED_ROUTE_END_ITERATION = 0
+# call runs the router's own schedule for 16 iterations (the end iteration
+# counts from 0) and writes the routed database; later bounds take it up
+# (flow/route_bounds.sh). On the seventh run's grid and clock rules a first
+# pass took 32 minutes at six threads, where the fourth run's had taken two
+# hours at 14, so one call can afford the schedule's cheap early repairs,
+# which a resumed bound would start again (runs/route-time.rst).
+export DETAILED_ROUTE_END_ITERATION = 15
 # The flow repairs antennas after detailed routing and then routes again, up
 # to five times; each round would be another pass of over two hours. This run
 # leaves that repair out, and the antenna check lists what remains.

@@ -1,13 +1,13 @@
 #!/bin/sh
 # Usage: flow/route_bounds.sh RESULTS LOGS OBJECTS PASSES BOUNDS MAKE_COMMAND...
-# Repairs the first pass of detailed routing in bounds of PASSES router
-# iterations. Bound n runs the flow's own routing step in a variant of its own
+# Repairs what the first call of detailed routing left, in bounds of PASSES
+# router iterations. Bound n runs the flow's own routing step in a variant of its own
 # (boundn), whose input is the routed database of bound n-1 (or of the first
-# pass), so every bound writes a database and a stopped run resumes at the
+# call), so every bound writes a database and a stopped run resumes at the
 # first bound without one. The router keeps the wiring it reads and repairs
 # from there, but each bound starts its iteration schedule again.
 # When a bound ends with no violation, or the last bound has run, its
-# database replaces base/5_2_route.odb, and the first pass is kept as
+# database replaces base/5_2_route.odb, and the first call's is kept as
 # base/5_2_route_first.odb until global routing runs again.
 set -e
 results=$1 logs=$2 objects=$3 passes=$4 bounds=$5
@@ -20,6 +20,11 @@ if [ ! -f "$base/5_2_route_first.odb" ] || [ "$base/5_1_grt.odb" -nt "$base/5_2_
 fi
 
 input=$base/5_2_route_first.odb
+first=$(sed -n 's/.*Number of violations = \([0-9]*\).*/\1/p' "$logs/base/5_2_route.log" | tail -n 1)
+if [ "$first" = "0" ]; then
+  echo "route_bounds: the first call ends with no violation"
+  exit 0
+fi
 bound=1
 last=""
 while [ "$bound" -le "$bounds" ]; do
