@@ -190,6 +190,7 @@ include checks/gatesim.mk
 include checks/bist.mk
 include checks/proofs.mk
 include flow/views.mk
+include flow/eco.mk
 
 # SIGN-OFF
 # Rebuilds every result that is out of date, runs the sign-off command on the

@@ -1,0 +1,272 @@
+# INPUTS
+# Each corner of the flow reads the SPEF that sign-off extracted for it, named
+# by ECO_SPEF_SLOW and ECO_SPEF_FAST. A missing one stops the run before
+# anything is changed.
+set spef_files {}
+foreach corner $::env(CORNERS) {
+  set variable ECO_SPEF_[string toupper $corner]
+  if { ![info exists ::env($variable)] || ![file isfile $::env($variable)] } {
+    error "ECO: no parasitics for corner $corner ($variable is unset or names no file)"
+  }
+  dict set spef_files $corner $::env($variable)
+}
+if { ![file isfile $::env(ECO_ODB)] } {
+  error "ECO: $::env(ECO_ODB) is missing"
+}
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set eco_report $reports/eco.rpt
+file delete $eco_report
+
+# LIBRARIES AND DATABASE
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+
+# Fillers are removed before any parasitics are read. Removed after an
+# estimate, they left the estimator with pending changes, and the repair
+# stopped (EST-0104).
+remove_fillers
+
+# ROUTING SETTINGS
+source $::env(FASTROUTE_TCL)
+if { [info exists ::env(PRE_GLOBAL_ROUTE_TCL)] } {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# PARASITICS
+dict for {corner spef} $spef_files {
+  read_spef -corner $corner $spef
+}
+
+# Slack, violating endpoints and electrical violators for every corner.
+proc report_figures { stage } {
+  set report [open $::eco_report a]
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    foreach {check delay} {setup max hold min} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $delay]]
+      set failing 0
+      foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1000000 \
+          -endpoint_path_count 1 -slack_max 0] {
+        if { [get_property $path slack] < 0 } {
+          incr failing
+        }
+      }
+      puts $report [format "%-6s %-5s %-5s WNS %9.1f ps  failing endpoints %6d" $stage $corner $check $worst $failing]
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes $corner
+    set slew [regexp -all -line {\(VIOLATED\)} [sta::redirect_string_end]]
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators -scenes $corner
+    set capacitance [regexp -all -line {\(VIOLATED\)} [sta::redirect_string_end]]
+    puts $report [format "%-6s %-5s slew violators %6d  capacitance violators %6d" $stage $corner $slew $capacitance]
+  }
+  close $report
+}
+
+# BEFORE
+set report [open $eco_report a]
+puts $report "Before: $::env(ECO_ODB), parasitics [dict values $spef_files]"
+close $report
+report_figures before
+
+# Cells and the pins of every net before the repair. A net whose pins, or
+# whose cells' masters, places or orientations differ afterwards loses its
+# wiring and is routed again.
+proc net_pins { } {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# REPAIR
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [net_pins]
+
+# On a routed database the resizer hands every change to the incremental
+# global router, which must be started first. Without it the resizer crashes
+# (addDirtyNet, signal 11). That router keeps a net's detailed wiring as its
+# route, which reaches only some pins once a cell on the net is resized
+# (RSZ-0074). The nets of every cell on a failing setup path therefore lose
+# their wiring before the repair, and are routed afresh. Their SPEF values
+# stay until the repair changes them.
+set setup_nets {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+  foreach pin [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $pin pin]]
+    if { $iterm eq "NULL" || $iterm eq "" } {
+      continue
+    }
+    foreach other [[$iterm getInst] getITerms] {
+      set net [$other getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set setup_nets [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $setup_nets {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+# Setup repair sizes and swaps pins only. Rebuffering found no global routes
+# for its trees on a routed database (RSZ-0075 on every driver) and left the
+# design worse than sizing alone.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence unbuffer,sizeup,swap,vt_swap -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# LEGALIZATION
+# Every cell that the repair left alone is locked, so that only new and
+# resized cells move and the untouched wiring stays valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# TOUCHED NETS
+dict for {name pins} [net_pins] {
+  if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins } {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+set unwired 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    incr unwired
+  }
+}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters $name] } {
+    incr added
+  } elseif { [dict get $masters $name] ne [[$inst getMaster] getName] } {
+    incr resized
+  }
+}
+set removed [expr { [dict size $masters] + $added - [llength [$block getInsts]] }]
+set report [open $eco_report a]
+puts $report "Repair: $added cells added, $resized resized, $removed removed, $unwired nets to route"
+close $report
+global_route -end_incremental
+
+# DETAILED ROUTING
+# The router can stop with DRT-1231 on a pin next to a moved cell whose own
+# net was not touched. That pin's nets lose their wiring as well, and the
+# router starts again.
+set_thread_count $::env(NUM_CORES)
+set route_attempts 5
+for { set attempt 1 } { 1 } { incr attempt } {
+  set failed [catch {
+    tee -variable route_log [list detailed_route -output_drc $reports/eco_drc.rpt \
+      -output_maze $results/eco_maze.log -verbose 1]
+  } message]
+  if { !$failed } {
+    break
+  }
+  set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if { $blocked eq "" || $attempt == $route_attempts } {
+    error $message
+  }
+  foreach {line pin} $blocked {
+    set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
+    if { $inst eq "NULL" } {
+      error $message
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] } {
+        continue
+      }
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+      puts "ECO: rerouting [$net getName] for $pin"
+    }
+  }
+}
+unset route_log
+check_antennas -report_file $reports/eco_antennas.log
+if { ![design_is_routed] } {
+  error "ECO: the design has unrouted nets"
+}
+set violations [regexp -all -line {violation type} [read [set drc [open $reports/eco_drc.rpt]]]]
+close $drc
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# RESULT
+# The database goes out before extraction, which drops the router's patches.
+if { $violations > 0 } {
+  write_db $results/6_1_fill-failed.odb
+  error "ECO: $violations routing violations remain ($reports/eco_drc.rpt)"
+}
+write_db $results/6_1_fill.odb
+write_sdc -no_timestamp $results/6_1_fill.sdc
+
+# AFTER
+# The after figures rest on OpenROAD's own extraction of the new routing,
+# read at every corner, not on sign-off's.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/6_1_fill.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $results/6_1_fill.spef
+}
+set report [open $eco_report a]
+puts $report "After: $results/6_1_fill.odb, parasitics by extract_parasitics, $violations routing violations"
+close $report
+report_figures after

@@ -1,0 +1,102 @@
+ECO stage probe on gcd
+======================
+
+The timing ECO (``flow/eco.tcl``, run by ``make eco`` from ``flow/eco.mk``) repairs the routed base database against
+sign-off's parasitics at both corners and routes the change as the flow variant ``eco``. The block has no routed
+database yet, so we tried the stage on the platform's ``gcd`` for ASAP7, in ``/var/cache/eco-probe`` and outside the
+repository, with two threads, on 2026-12-23. Nothing from this run is committed.
+
+Setup
+-----
+
+``gcd`` went through the stock flow to ``6_final`` with the block's corner settings (``CORNERS = slow fast``, WC and BC
+Liberty, synthesis at WC) and no adder map, as in ``flow/config.mk``. Its SDC was a copy with a 750 ps clock, 30 ps and
+8 ps of uncertainty, an input delay of 150 ps (40 ps at hold) and a maximum transition of 60 ps. The flow's repair after
+the tree and after global routing was switched off (``SKIP_CTS_REPAIR_TIMING``, ``SKIP_INCREMENTAL_REPAIR``), so that
+setup and hold misses remained. The clock was set after two trials. At 300 ps, with the stock adder map, setup missed by
+908 ps, and at 1000 ps it passed.
+
+Sign-off was not run. As a stand-in for its SPEF, OpenROAD's ``extract_parasitics`` with the platform's
+``rcx_patterns.rules`` extracted the base ``6_final.odb`` once, and the file was stored as ``parasitics/SS.spef`` and
+``parasitics/FF.spef``, the names that sign-off gives the kit's default slow and fast corners. The kit has one set of
+extraction rules, so both corners read the same file.
+
+``make eco`` ran from a small makefile in the probe folder that includes ``flow/eco.mk`` and sets ``ORFS_DRT`` for
+``gcd`` at ``NUM_CORES=2``, with the margins of ``flow/config.mk`` (setup 0, hold 5 ps, slew and capacitance 20%).
+
+Results
+-------
+
+The run took 50 s for the script and the flow's ``do-6_report do-gds``, and the router's peak was 1.1 GB. Before the
+repair the figures come from the stand-in SPEF, after it from the stage's own extraction of the new routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Stand-in SPEF, then own extraction
+     - Before
+     - After
+   * - Setup WNS at slow, ps (failing endpoints)
+     - -39.5 (7)
+     - -24.0 (7)
+   * - Hold WNS at slow, ps (failing endpoints)
+     - -32.6 (30)
+     - 6.8 (0)
+   * - Setup WNS at fast, ps
+     - 278.9
+     - 287.1
+   * - Hold WNS at fast, ps
+     - 2.8
+     - 18.3
+   * - Slew and capacitance violators, both corners
+     - 0
+     - 0
+   * - Router violations
+     - 0
+     - 0
+
+The repair left 17 cells with a new master, swapped pins on 18 and added 39 hold buffers. Legalization moved only those cells, at most
+2.4 um. 172 nets were left without wiring for the router, which ended clean::
+
+    [INFO RSZ-0051] Resized 22 instances: 22 up, 0 up match, 0 down, 0 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0032] Inserted 39 hold buffers.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+Hold was closed at both corners. Setup improved by 15.5 ps but still fails at seven endpoints. At the end of its setup
+pass the resizer read -7.7 ps on three endpoints, with its own estimates for the changed nets, so the rerouted nets
+came out slower than estimated.
+
+With ``ECO_SPEF_FAST`` naming a file that does not exist, the script stopped before reading the database, and
+``make eco`` exited with status 2::
+
+    Error: eco.tcl, 12 ECO: no parasitics for corner fast (ECO_SPEF_FAST is unset or names no file)
+
+What failed on the way
+----------------------
+
+- With the stock ``gcd`` netlist, ``repair_design`` at a slew margin of 20% stopped on the net of a ``HAxp5`` sum
+  output and was killed after 20 minutes (status 137). The kit's SS and FF views of ``HAxp5`` disagree on its arcs
+  (``STA-1111``). The block's synthesis uses no adder map and its netlist holds no ``HAxp5`` or ``FAx1``, so the probe
+  was synthesized the same way.
+- Started before the repair, the incremental global router took each net's detailed wiring as its route, and the
+  first resized cell stopped the resizer with ``RSZ-0074`` (route to 1 pin of 3). Started after it, the resizer crashed
+  in ``addDirtyNet`` (signal 11), because ``repair_timing`` on a routed database always hands its changes to that
+  router. The script now removes the wiring of every net on a cell of a failing setup path before the router is
+  started, so those nets are routed afresh.
+- With placement estimates under the SPEF, removing the fillers afterwards stopped the repair with ``EST-0104``.
+  Fillers are now removed first, and the script takes no estimate.
+- With rebuffering in the setup repair, ``makeBufferedNet`` failed on every driver (``RSZ-0075``) and the result was
+  worse (-31.4 ps, five slew violators at slow). Setup repair now sizes and swaps pins only.
+
+Not checked
+-----------
+
+- The retry after ``DRT-1231`` never ran, since no pin lost its access point.
+- Slew and capacitance repair had nothing to fix.
+- DRC was judged by the router's own count and the antenna check only. KLayout DRC and sign-off were not run on the
+  result.
+- The block itself was not run. On it, every cell of a failing setup path loses its wiring before the repair, so
+  detailed routing time grows with the number of failing paths, and its memory at 14 threads is not known.
