@@ -48,7 +48,11 @@ Macro rows and channels
 All signal pins of ``fakeram_256x64`` (16.72 x 42.0 um) are on its west edge on M4, so each row runs as four pairs
 around four channels. A macro in ``MY`` has its pins on the east, one in ``R0`` on the west, and the pairs abut back to
 back, so every pin faces a channel and no sliver of rows lies between two macro backs. The macros at the west and east
-ends are flush with the core edge, and level A is flush with the north edge.
+ends are flush with the core edge, and level A is flush with the north edge. Level B sits 0.048 um, one M4 track,
+below level A. The pin ``rd_out[0]`` lies 0.048 um above the macro's lower edge, and with the rows abutted it came
+within 0.048 um of the M4 blockage of the level-B macro below, where M4 keeps 0.072 um from wide metal. The seventh
+run's detailed routing ended with exactly those eight spacing violations, one at each level-A macro
+(``runs/route-seventh.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +133,7 @@ Halos, rows and taps
 - ``TAPCELL_ASAP7_75t_L`` is placed at both ends of every row and every 25 um along it (the platform's script). The
   kit's limit, which sign-off checks, is 30 um from any cell to a tap along both wells.
 - By construction no row segment beside a macro is shorter than 14 um: the channels are far wider, the staging stack
-  keeps 14 um on both sides, and macros abut wherever they meet.
+  keeps 14 um on both sides, and the macros abut back to back, with the two rows one M4 track apart.
 
 Pins
 ----

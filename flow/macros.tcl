@@ -44,7 +44,11 @@ proc place_bank { inst x y orient } {
 set channel [expr { ($core_right - $core_left - 8 * $ram_width) / 4 }]
 set group [expr { 2 * $ram_width + $channel }]
 set row_a [expr { $core_top - $ram_height }]
-set row_b [expr { $core_top - 2 * $ram_height }]
+# Level B sits one M4 track below level A. Abutted, level A's rd_out[0] pin
+# lay 48 nm above level B's M4 blockage, inside the 72 nm that M4 keeps from
+# wide metal, and the router left exactly those eight spacing violations.
+set row_gap 0.048
+set row_b [expr { $core_top - 2 * $ram_height - $row_gap }]
 for { set c 0 } { $c < 4 } { incr c } {
   set west_x [expr { $core_left + $c * $group }]
   set east_x [expr { $west_x + $ram_width + $channel }]

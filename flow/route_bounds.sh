@@ -55,5 +55,9 @@ while [ "$bound" -le "$bounds" ]; do
   bound=$((bound + 1))
 done
 
+if [ -z "$last" ]; then
+  echo "route_bounds: no bound run, the first call's database stays"
+  exit 0
+fi
 cp -p "$last" "$base/5_2_route.odb"
 echo "route_bounds: $last is the routed database"
