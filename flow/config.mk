@@ -121,6 +121,7 @@ export GDS_ALLOW_EMPTY = fake.*
 FLOW_RESULTS = $(WORK_HOME)/results/asap7/gju/$(or $(FLOW_VARIANT),base)
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(PROJECT_FLOW)/floorplan.tcl $(PROJECT_FLOW)/pins.tcl \
   $(PROJECT_FLOW)/scan_swap.tcl $(PROJECT_FLOW)/rc.tcl $(PROJECT_FLOW)/gju.sdc $(wildcard constraints/*.sdc)
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(PROJECT_FLOW)/macros.tcl
 $(FLOW_RESULTS)/2_4_floorplan_pdn.odb: $(PROJECT_FLOW)/pdn.tcl
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(PROJECT_FLOW)/place.tcl
 $(FLOW_RESULTS)/5_1_grt.odb: $(PROJECT_FLOW)/grt_pre.tcl
