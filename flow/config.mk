@@ -105,16 +105,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/grt_pre.tcl
 # Detailed routing runs under jemalloc (flow/openroad_route.sh). Its first
 # call runs the router's own schedule for 16 iterations (the end iteration
 # counts from 0) and writes the routed database; later bounds take it up
-# (flow/route_bounds.sh). On the seventh run's grid and clock rules a first
-# pass took 32 minutes at six threads, where the fourth run's had taken two
-# hours at 14, so one call can afford the schedule's cheap early repairs,
+# (flow/route_bounds.sh). A first pass took 32 minutes at six threads on the
+# seventh run's grid and clock rules, against 1 h 46 min at 14 threads on the
+# fourth run, so one call can afford the schedule's cheap early repairs,
 # which a resumed bound would start again (runs/route-time.rst).
 export DETAILED_ROUTE_END_ITERATION = 15
-# The flow repairs antennas after detailed routing and then routes again, up
-# to five times; each round would be another pass of over two hours. This run
-# leaves that repair out, and the antenna check lists what remains.
+# The kit's technology LEF has no antenna rules, so the repair after
+# detailed routing, which routes again each round, has nothing to act on.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# The staging macro has no layout in the kit.
+# Neither SRAM macro has a layout in the kit.
 export GDS_ALLOW_EMPTY = fake.*
 
 # The flow does not list hook scripts as prerequisites of their stages.

@@ -1,0 +1,169 @@
+Seventh run: scan inputs off the crossing bound, gated clocks without the spacing rule
+=====================================================================================
+
+The sixth run failed global routing after its repairs, with five gcells over by one in lane 1's row-store stretch,
+and its setup repair had stalled on a scan input (``runs/route-sixth.rst``). This run took the block from synthesis
+again at ``d4027bb`` on the same machine, with three changes:
+
+- ``constraints/gju_func.sdc`` holds the scan inputs off the ``pclk`` registers for setup (``afc0299``, ``d4027bb``).
+  Chain 3 starts on ``u_apb_slave.apb_prdata[16]``, a ``pclk`` register, and the path from ``scan_in[3]`` fell under
+  the one-core-period crossing bound, which counts from the launch without clock latency, while the port budget counts
+  from the core clock's mean arrival. Sign-off's own functional mode read the same path at -44.5 ps on the sixth run's
+  tree database (SS, placement parasitics), and the flow, which frees ``scan_en``, read it at -186.5 ps after global
+  routing and spent its worst-endpoint repair there.
+- The flow's own constraints (``flow/gju.sdc``) keep the hold checks between ``pclk`` and ``clk``, so the flow's hold
+  repair works on the paths that the shift mode checks (review item 7). Sign-off's modes are unchanged.
+- ``flow/grt_pre.tcl`` takes the tree builder's double-spacing rule off the 516 gated clock roots and keeps it on the
+  18 trunk nets that reach a clock port through buffers only.
+
+Global routing, judged first on the sixth run's tree
+----------------------------------------------------
+
+Before spending a run from synthesis, we gave the sixth run's ``4_cts.odb`` to the global routing step with the new
+``grt_pre.tcl`` and constraints, in a work folder of its own (eight threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Global routing of the sixth run's tree
+     - Sixth run
+     - New settings
+   * - Demand before repair, total
+     - 2,526,653
+     - 2,396,220
+   * - Usage M2 / M3 / M4
+     - 59.7 / 48.8 / 51.4%
+     - 56.9 / 45.3 / 48.7%
+   * - Overflow iterations
+     - 11
+     - 3
+   * - repair_design
+     - 2,227 buffers, about 40 min
+     - 1,726 buffers, 15 min
+   * - Setup before and after repair, ps
+     - -186.5 to -164.6 (SI worst)
+     - -64.4 to -32.1 (835 endpoints)
+   * - Hold buffers
+     - 2,096
+     - 358
+   * - Incremental route after repair
+     - failed, GRT-0116
+     - no overflow
+   * - Whole step
+     - 66 min, failed
+     - 33 min
+
+The spacing rule on the gated roots had cost 5% of the routing demand, and the congestion the hold buffers met in the
+slot-clock stretch went with it. With the scan input gone from the endpoint list, the worst-endpoint setup repair
+worked on functional paths.
+
+The router's first pass on that database took 32 min at six threads (2.8 CPU-hours) and left 49,291 violations; the
+fourth run's first pass had taken 1 h 46 min at 14 threads (22.5 CPU-hours) and left 64,348. The first call of
+detailed routing therefore runs 16 iterations of the router's own schedule (``84bcc04``).
+
+Synthesis to global routing
+---------------------------
+
+Synthesis ran again because the flow's SDC changed. It gave 126,339 cells (30,593 um2 with macros), and placement
+at a density of 0.50 took 20 min at four threads. The clock tree step took 30 min at eight threads. The ``pclk`` root
+chain again took 17 stages (487.7 ps against 473.8 ps at SS). Repair after the tree ended at -3.1 ps on 10 endpoints
+(-20.5 ps on the sixth run, whose worst was the scan input), and hold repair added 4,988 buffers:
+
+::
+
+    final |  6 | 657 | 165 | 0 | 23 | +0.1% |  -3.065 | -186622.9 |  -13.2 |  10 | g_lane\[1\]...g_slot\[56\].link\[6\]/D
+    [INFO RSZ-0032] Inserted 4988 hold buffers.
+    worst slack max -3.10
+    worst slack min -13.17
+
+The hold figure is after detailed placement, which moved cells by up to 17.8 um. Global routing took 37 min at 12
+threads:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              719641        409655           56.92%             0 /  0 /  0
+    M3             1455580        662028           45.48%             0 /  0 /  0
+    M4             1290280        627951           48.67%             0 /  0 /  0
+    M5             1738780        326960           18.80%             0 /  0 /  0
+    M6             1176985        339201           28.82%             0 /  0 /  0
+    M7             1232016         29839            2.42%             0 /  0 /  0
+    Total          7613282       2395634           31.47%             0 /  0 /  0
+
+Its repairs added 1,709 buffers for slew and capacitance (19 min), took setup from -82.7 ps (2,268 endpoints, worst ``u_dim_input.ready_q``) to
+-31.6 ps (585 endpoints, 858 cells resized, most of them to a faster threshold voltage), and added 325 hold buffers.
+The worst endpoint after repair is the enable of a merge slot's clock gate
+(``g_lane[1].u_lane.u_merge_8.g_slot[2].u_slot_gate.u_icg/ENA``). The incremental routes after the repairs ended
+without overflow. Setup at global routing stays 12 ps outside the 20 ps that we set as the gate for detailed routing.
+We started detailed routing anyway, because every earlier run has read 20 to 45 ps better after extraction than at
+global routing, and the ECO stage (``flow/eco.tcl``) repairs with sign-off's parasitics.
+
+Detailed routing
+----------------
+
+The first call started at 03:04 UTC at 14 threads under jemalloc and took 46 min (42 min in the router, 8.5
+CPU-hours, peak 47.8 GB):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Iteration
+     - Violations
+     - Time
+     - CPU
+   * - 0 (first pass)
+     - 48,599
+     - 12 min 41 s
+     - 2 h 36 min
+   * - 1
+     - 6,201
+     - 14 min 54 s
+     - 3 h 01 min
+   * - 2
+     - 3,864
+     - 9 min 14 s
+     - 1 h 52 min
+   * - 3
+     - 119
+     - 3 min 27 s
+     - 41 min
+   * - 4
+     - 8
+     - 16 s
+     - 2 min
+   * - 5 to 15 (guides and stubborn tiles)
+     - 8
+     - 7 to 42 s each
+     -
+
+The eight that stayed from the fourth iteration to the fifteenth are one kind at one place, a metal spacing on M4
+between the wire on a level-A macro's ``rd_out[0]`` and the level-B macro below it:
+
+::
+
+    violation type: Metal Spacing
+        srcs: inst:g_ram_b\[1\].u_ram.u_macro net:g_ram_a\[2\].u_ram.macro_rdata\[0\]
+        bbox = (96.0760, 165.3600) - (96.1000, 165.4080) on Layer M4
+
+The two macro rows abutted. ``rd_out[0]`` lies 0.048 um above the macro's lower edge, and the level-B macro's M4
+blockage covers the whole macro, so the pin's wire is 0.048 um from wide metal where M4's spacing table asks for
+0.072 um. No routing can meet that, so the bounds after the first call would only have repeated it. The first bound
+was stopped during its pin access, and the first call's database went on to fill, the final report and the GDS
+(``make finish`` with ``ROUTE_BOUNDS=0``, 15 min). The floorplan now leaves one M4 track (0.048 um) between the rows
+(``513fe50``), which moves level B and everything placed after it, so the next database comes from the floorplan
+again.
+
+The router's first pass had taken 1 h 46 min and left 64,348 violations on the fourth run. The drop comes from the
+grid's vias (``8af5fae``), the folded scan chains or the gated roots' spacing rule, which all changed between the
+two runs. This run does not separate their shares.
+
+Not checked
+-----------
+
+- The rerun from the floorplan with the macro gap was started in a work folder of its own; its figures belong to the
+  next record.
+- A whole sign-off run on this database was started; its figures are recorded below once it ends.
+- The designed clock trunk (``flow/clock_tree.tcl``) is still not wired in, and the band under level B is still spread
+  by the placement density alone.
