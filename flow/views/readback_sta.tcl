@@ -12,19 +12,29 @@ read_verilog $out/gju.v
 link_design gju
 read_spef $out/gju_$corner.spef
 
-# Unread input ports have no wire. Before routing, the placement estimate
-# leaves out the clock nets, which the gated clock outputs drive.
+# Unread input ports have no wire, and neither have the outputs of the
+# tree's dummy loads (clkload*), which are left open. Before routing, the
+# placement estimate leaves out the clock nets, which the gated clock
+# outputs drive.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set missing {}
+set open_outputs 0
 foreach line [split $annotation "\n"] {
   set name [string trim $line]
   if { $name eq "" || [string match "Found *" $name] } {
     continue
   }
-  if { [llength [get_ports -quiet $name]] == 0 } {
-    lappend missing $name
+  if { [llength [get_ports -quiet $name]] > 0 } {
+    continue
   }
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] == 1 && [$pin net] eq "NULL" } {
+    incr open_outputs
+    continue
+  }
+  lappend missing $name
 }
+puts "Views: $open_outputs unannotated output pins drive no net"
 set channel [open $out/logs/spef_source.txt]
 set source [string trim [read $channel]]
 close $channel
