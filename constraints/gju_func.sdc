@@ -21,13 +21,13 @@ set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 400 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 # With scan_en held low no scan flop selects its scan input, so a scan input
-# reaches no register in this mode. The chain that starts on a pclk register
-# would otherwise fall under the crossing bound below, which counts from the
-# launch without clock latency while the port's budget counts from the core
-# clock's mean arrival: at the slow corner after the tree that reads 44 ps
-# short on a path that does not exist in this mode. Hold on it is left to
-# the crossing's own exception, so that the flow, which keeps that hold
+# reaches no register in this mode. Chain 3 starts on a pclk register, and
+# under the one-core-period crossing bound its input would be timed from the
+# core clock's mean arrival, which its budget already holds, against a
+# capture without latency: 44 ps short at SS after the tree. Its own bound
+# adds the port's 500 ps budget to the crossing's 1000 ps. Hold on it is left
+# to the crossing's own exception, so that the flow, which keeps that hold
 # check, repairs it as the shift mode needs.
-set_false_path -setup -from $scan_inputs -to [get_clocks pclk]
+set_max_delay 1500 -ignore_clock_latency -from $scan_inputs -to [get_clocks pclk]
 source constraints/gju_resets.sdc
 source constraints/gju_crossings.sdc

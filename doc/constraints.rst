@@ -175,8 +175,7 @@ mode.
 Exceptions
 ----------
 
-Every exception sits right below a comment that gives its reason. There is no clock group. The one false path that covers setup is the scan-input exception below, between
-two clocks; none lies inside one clock.
+Every exception sits right below a comment that gives its reason. There is no clock group and no false path that covers setup.
 
 .. list-table::
    :header-rows: 1
@@ -199,14 +198,16 @@ two clocks; none lies inside one clock.
    * - ``set_max_delay 1000 -ignore_clock_latency`` from ``clk`` to ``pclk``, ``set_false_path -hold`` between them
      - ``func``, ``mbist``
      - Acknowledge and read data back to the APB side. See below.
-   * - ``set_false_path -setup -from scan_in`` to ``pclk``
+   * - ``set_max_delay 1500 -ignore_clock_latency -from scan_in`` to ``pclk``
      - ``func``, ``mbist``
      - With ``scan_en`` held low no scan flop selects its scan input, so a scan input reaches no register. Chain 3
-       starts on a ``pclk`` register, and without this exception that path falls under the crossing bound, which
-       counts from the launch without clock latency while the port budget counts from the core clock's mean
-       arrival: -44.5 ps at SS on the sixth run's clock tree database (placement parasitics), the endpoint that stalled
-       the flow's setup repair after global routing at -164.6 ps (``runs/route-sixth.rst``). Hold on that path stays
-       under the crossing's own exception.
+       starts on a ``pclk`` register. Under the crossing bound that path is timed from the core clock's mean
+       arrival, which the port budget holds, against a capture without latency: -44.5 ps at SS on the sixth run's
+       clock tree database (placement parasitics), the endpoint that stalled the flow's setup repair after global
+       routing at -164.6 ps (``runs/route-sixth.rst``). The path's own bound adds the port's 500 ps budget to the
+       crossing's 1000 ps. A setup-only false path served first, and sign-off's crossing check failed it as an
+       unbounded path between the clocks (``runs/route-seventh.rst``). Hold on the path stays under the crossing's
+       own exception.
    * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
      - all
      - Mode selection, as above.

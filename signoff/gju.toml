@@ -67,6 +67,19 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 3.0]
 
+# FUNCTIONAL SCAN PORT BUDGETS
+# The scan ports keep the stream ports' budgets in the functional and MBIST
+# modes (constraints/gju_func.sdc).
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.40]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
