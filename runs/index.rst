@@ -308,3 +308,21 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      -
      -
      - ``route-sixth.rst``
+   * - Sixth run's clock tree database, global routing with the seventh run's settings
+     - global routing, then the router's first pass (six threads)
+     - -32.1 (global route, 835 endpoints)
+     - -5.51 (global route)
+     -
+     - 0 (3 overflow iterations)
+     - 49,291 after the first pass
+     -
+     - ``route-seventh.rst``
+   * - Seventh run (``d4027bb``, routing at ``84bcc04``)
+     - detailed routing (16 iterations), fill, GDS, sign-off
+     - -34.5 (sign-off, SS, extracted, 76 endpoints)
+     - -0.504 (sign-off)
+     - -21.2 at FF, -29.3 at SS in shift (sign-off)
+     - 0
+     - 8 (router), 0 (deck)
+     - 23,360 cells, 11,798 macros (sign-off)
+     - ``route-seventh.rst``

@@ -159,11 +159,70 @@ The router's first pass had taken 1 h 46 min and left 64,348 violations on the f
 grid's vias (``8af5fae``), the folded scan chains or the gated roots' spacing rule, which all changed between the
 two runs. This run does not separate their shares.
 
+Sign-off
+--------
+
+``signoff run signoff/gju.toml --out build/signoff/gju7 -j 8`` ran on this database at ``e381470`` from 04:13 to
+05:20 UTC and ended SIGNOFF FAIL. The database is not one that ``make`` rebuilds at that commit: its bounds were
+stopped, and the floorplan changed after it was routed. Every function and logic check passed (bench, coverage,
+mutants, gate-level simulation, equivalence, RTL match, structure, crossings), and so did placement, macros, grid,
+power, IR drop (1.35%, 9.47 mV at 134.1 mW), corners, parasitics and exceptions. The kit's DRC deck found no
+violation beyond the 60,049 markers of the rules that stock blocks break too, and LVS traced every pin to its net.
+What failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Check
+     - Figure
+     - Cause, and what follows
+   * - routing
+     - 8 M4 metal spacings
+     - the abutted macro rows; the floorplan of ``513fe50``
+   * - slack, setup
+     - -34.5 ps at SS, 76 of 63,480 endpoints, -0.504 ns in all
+     - lane 1's head array, ``first_segment_select`` into ``list_held``; the ECO stage
+   * - slack, hold
+     - -29.3 ps at SS in shift (20 endpoints), -21.2 ps at FF (16), -7.0 ps at TT (4)
+     - the acknowledge into its synchronizer and the read data into ``apb_prdata`` in shift, and ``scan_in[5]`` and
+       ``scan_in[4]`` into their first flops; the ECO stage
+   * - electrical, slew
+     - 20 pins over 320 ps at SS, worst 410.8 ps
+     - row-store scan inputs and their QN drivers; the ECO stage
+   * - clocks, slew
+     - 56 of 30,939 clock pins over 60 ps at TT, worst 80.7 ps
+     - level-B slots' leaf nets
+   * - clocks, port skew
+     - 76.0 ps at SS against 50 ps
+     - chain 5 starts on a row-store flop behind its slot's clock gate; the stitch has to end chains on ungated flops
+   * - constrained, crossings
+     - no bound on ``scan_in[3]`` into ``apb_prdata[16]/SI``
+     - the setup-only false path of ``d4027bb``; a bound of its own since ``806d67d``
+   * - sdc
+     - no port entry for the scan ports' functional budgets
+     - entries added to ``signoff/gju.toml`` in ``806d67d``
+   * - drc, lvs, electrical, constrained
+     - pending rows with nothing under them
+     - rows removed from ``signoff/pending``
+   * - record
+     - setup, hold and exception counts differ from ``runs/signoff.csv``
+     - the file holds the whole run at ``8b9eb9e``
+
+Against the whole run at ``8b9eb9e`` (first pass only), setup went from -57.4 ps on 2,422 endpoints to -34.5 ps on
+76, shift-mode hold from -313 ps to -29.3 ps, slew from 606 pins over to 20, and clock pins over the slew limit from
+152 to 56.
+
+The hand-off views (``make views``) were built from this database and read back, the first time on a routed one.
+The SPEF read-back first stopped on the 2,253 open outputs of the tree's dummy loads, which ``148ecfa`` lets through.
+The timing models match flat timing within 15 ps on setup, hold and the latest clock-to-output, but their earliest
+clock-to-output is the latest one, up to 219 ps above the flat figure at the slow corner (``dim_ready``), which would
+hide hold misses at the top.
+
 Not checked
 -----------
 
 - The rerun from the floorplan with the macro gap was started in a work folder of its own; its figures belong to the
   next record.
-- A whole sign-off run on this database was started; its figures are recorded below once it ends.
 - The designed clock trunk (``flow/clock_tree.tcl``) is still not wired in, and the band under level B is still spread
   by the placement density alone.
