@@ -302,6 +302,15 @@ chains, each from ``scan_in[i]`` to ``scan_out[i]``, and they differ in length b
   257.3 mm for chains that end at the east end of their band. A first fold that split the band by the height of
   each flop, not of each clock net, cut gated groups in two and came to 335.0 mm; the sixth run was stitched that
   way (``runs/route-sixth.rst``).
+- In the functional and MBIST modes the scan ports carry port budgets, so each chain's first and last flop is a port
+  register, which sign-off wants within 50 ps of the mean clock arrival. On the seventh run chain 5 started on a row-store
+  flop behind its slot's clock gate, 76 ps after the mean at SS (``runs/route-seventh.rst``). Each chain therefore starts
+  and ends on a flop whose clock pin reaches its port through buffers only. The nearest such unit of the same size trades
+  places with the unit at each end, from another band where needed, since some bands have no ungated flop near their
+  west end. On the placement of the current floorplan (``3_place.odb`` of ``513fe50``) the unchanged order left 15 of
+  16 chains with a gated end and the new one none, for 0.2% more hop wire (254.9 mm), 14 port repeaters and at least
+  155.3 ps of setup and 23.9 ps of hold slack on every scan port (SS, ideal clocks). The arrivals themselves are only
+  known once a tree is built.
 - The 51 APB-clock flops lead the chain of the band at their mean height. A ``DLLx1`` lockup latch on ``pclk``, open
   while the clock is low, follows the last of them and feeds the first core flop. It holds the APB flop's bit through
   the core clock's rising edge, so the two trees may be skewed by up to half a shift period.

@@ -14,6 +14,13 @@
 #    core flop, so that the core flop's clock may arrive after the APB flop's.
 #  - A synchronizer's second stage always follows its first stage, so no
 #    chain ends on a first stage and no first stage drives any other flop.
+#  - The port budgets count from the mean clock arrival at the registers, and
+#    a flop behind a clock gate arrives well after it. Each chain therefore
+#    starts and ends on a flop whose clock pin reaches its clock port through
+#    buffers only. The nearest such flop to each end of the band order
+#    trades places with the flop there. It may come from another band, since
+#    some bands hold no ungated flop near their west end, and the trade keeps
+#    the chain lengths.
 # Chain i runs from scan_in[i] to scan_out[i]. SDFH has only QN, so each flop
 # inverts the shifted data; the shift test counts the inversions.
 # The chain order is written to $::env(SCAN_CHAINS_FILE), one line per chain
@@ -25,9 +32,10 @@ namespace eval gju_scan {
   variable latch_master DLLx1_ASAP7_75t_L
 }
 
-proc gju_scan::clock_root { iterm } {
+proc gju_scan::clock_root { iterm { buffers_only 0 } } {
   # Follows a clock pin's net back through buffers, inverters and clock gates
-  # to the port that drives it.
+  # to the port that drives it. With buffers_only, any other cell on the way
+  # gives no port.
   set net [$iterm getNet]
   for { set depth 0 } { $depth < 32 } { incr depth } {
     if { $net eq "NULL" } {
@@ -49,6 +57,9 @@ proc gju_scan::clock_root { iterm } {
       return ""
     }
     set inst [$driver getInst]
+    if { $buffers_only && ![string match BUF* [[$inst getMaster] getName]] } {
+      return ""
+    }
     set next ""
     foreach pin {CLK A} {
       set input [$inst findITerm $pin]
@@ -116,6 +127,47 @@ proc gju_scan::order_columns { units column_width } {
     lappend ordered {*}[serpentine $members([lindex $center 2]) $column_width]
   }
   return $ordered
+}
+
+proc gju_scan::nearest_ungated { orders unit root taken } {
+  # Returns the order and index of the unit nearest to unit that has as many
+  # flops, all on the ungated clock of port root, and is not in taken.
+  set block [ord::get_db_block]
+  lassign $unit from_x from_y names
+  set best {}
+  set best_distance 0.0
+  set order_index 0
+  foreach order $orders {
+    set index 0
+    foreach other $order {
+      lassign $other x y other_names
+      set distance [expr { abs($x - $from_x) + abs($y - $from_y) }]
+      if { ($best eq "" || $distance < $best_distance) && [llength $other_names] == [llength $names]
+           && [lsearch -exact $taken $other_names] < 0 } {
+        set ungated 1
+        foreach name $other_names {
+          set iterm [[$block findInst $name] findITerm CLK]
+          set net [[$iterm getNet] getName]
+          if { ![info exists root_of($net)] } {
+            set root_of($net) [clock_root $iterm 1]
+          }
+          if { $root_of($net) ne $root } {
+            set ungated 0
+          }
+        }
+        if { $ungated } {
+          set best [list $order_index $index]
+          set best_distance $distance
+        }
+      }
+      incr index
+    }
+    incr order_index
+  }
+  if { $best eq "" } {
+    error "Scan: no flop on the ungated $root near $names"
+  }
+  return $best
 }
 
 proc gju_scan::stitch { } {
@@ -238,34 +290,14 @@ proc gju_scan::stitch { } {
     lappend chains $band
   }
 
-  # STITCHING
-  set latch_lib_master [$db findMaster $latch_master]
-  if { $latch_lib_master eq "NULL" } {
-    error "Scan: lockup latch $latch_master is not in the libraries"
-  }
-  set ground [$block findNet VSS]
-  set out [open $::env(SCAN_CHAINS_FILE) w]
-  set lengths_made {}
-  set dbu [$block getDbUnitsPerMicron]
-  set repeater_pitch 100.0
-  set repeater_master [$db findMaster BUFx4_ASAP7_75t_L]
-  set repeaters 0
-  for { set i 0 } { $i < $chain_count } { incr i } {
-    set elements {}
-    if { $i == $apb_chain } {
-      foreach unit [order_columns $apb_units $column_width] {
-        foreach name [lindex $unit 2] {
-          lappend elements [list pclk $by_name($name)]
-        }
-      }
-      lappend elements [list latch ""]
-    }
+  # BAND ORDER
+  set orders {}
+  foreach band $chains {
     # The band is crossed eastward in its southern half and back westward in
     # its northern half, so that both ends of the chain are near the west
     # edge, where its ports are. The flops behind one clock net stay in one
     # half: the nets are taken by their mean height from the south until half
     # of the band's flops are in.
-    set band [lindex $chains $i]
     array unset group_sum
     array unset group_count
     foreach unit $band {
@@ -315,7 +347,54 @@ proc gju_scan::stitch { } {
       }
     }
     set ordered [concat [order_columns $south $column_width] [lreverse [order_columns $north $column_width]]]
-    foreach unit $ordered {
+    lappend orders $ordered
+  }
+
+  # PORT REGISTERS
+  # The APB chain's first core flop follows the latch and is no port register.
+  set apb_order [order_columns $apb_units $column_width]
+  lassign [nearest_ungated [list $apb_order] [lindex $apb_order 0] pclk {}] order index
+  set chosen [lindex $apb_order $index]
+  lset apb_order $index [lindex $apb_order 0]
+  lset apb_order 0 $chosen
+  set taken {}
+  for { set i 0 } { $i < $chain_count } { incr i } {
+    foreach end {0 end} {
+      if { $i == $apb_chain && $end eq "0" } {
+        continue
+      }
+      set unit [lindex $orders $i $end]
+      lassign [nearest_ungated $orders $unit clk $taken] order index
+      set chosen [lindex $orders $order $index]
+      lset orders $order $index $unit
+      lset orders $i $end $chosen
+      lappend taken [lindex $chosen 2]
+    }
+  }
+
+  # STITCHING
+  set latch_lib_master [$db findMaster $latch_master]
+  if { $latch_lib_master eq "NULL" } {
+    error "Scan: lockup latch $latch_master is not in the libraries"
+  }
+  set ground [$block findNet VSS]
+  set out [open $::env(SCAN_CHAINS_FILE) w]
+  set lengths_made {}
+  set dbu [$block getDbUnitsPerMicron]
+  set repeater_pitch 100.0
+  set repeater_master [$db findMaster BUFx4_ASAP7_75t_L]
+  set repeaters 0
+  for { set i 0 } { $i < $chain_count } { incr i } {
+    set elements {}
+    if { $i == $apb_chain } {
+      foreach unit $apb_order {
+        foreach name [lindex $unit 2] {
+          lappend elements [list pclk $by_name($name)]
+        }
+      }
+      lappend elements [list latch ""]
+    }
+    foreach unit [lindex $orders $i] {
       foreach name [lindex $unit 2] {
         lappend elements [list clk $by_name($name)]
       }
