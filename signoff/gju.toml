@@ -2,10 +2,15 @@ include = ["signoff/gju.limits.toml", "signoff/gju.sources.toml"]
 design = "design.json"
 patience = 4
 
+# The ECO stage writes its database as the flow variant eco (make eco), which
+# -D variant=eco judges.
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/asap7/gju/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/gju/base/6_final.odb"
-gds = "build/flow/results/asap7/gju/base/6_final.gds"
+odb = "build/flow/results/asap7/gju/$variant/6_final.odb"
+gds = "build/flow/results/asap7/gju/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
