@@ -244,3 +244,38 @@ detailed routing or sign-off.
        chain 15.
      - The stitch on the placement of ``8af5fae`` leaves at least 158 ps on every ``scan_in`` and ``scan_out`` path
        with ideal clocks (``doc/floorplan.rst``). Timing after the tree and routing is not recorded yet.
+   * - 29
+     - The two rows of run-store macros abutted. Level A's ``rd_out[0]`` pin lies 0.048 um above the macro's lower
+       edge, so its wire came 0.048 um from the level-B macro's M4 blockage, where M4 keeps 0.072 um from wide metal.
+     - minor
+     - Level B sits one M4 track (0.048 um) below level A (``513fe50``).
+     - The seventh run's router ended with exactly those 8 spacings, one at each level-A macro, from its fourth
+       iteration to its fifteenth, and sign-off's routing check found the same 8 (``runs/route-seventh.rst``). A rerun
+       with the gap reached global routing without overflow. It has not been routed in detail.
+   * - 30
+     - In the functional and MBIST modes the scan ports carry budgets, so each chain's first and last flop is a port
+       register. Chain 5 started on a flop behind a slot's clock gate, 76 ps after the mean clock arrival at SS.
+     - minor
+     - The stitch trades the nearest ungated flop of the same unit size into each chain end (``596cfef``).
+     - On the placement of the current floorplan no chain end is gated, against 15 of 16 chains before, with at least
+       155.3 ps of setup slack on every scan port (ideal clocks, ``doc/floorplan.rst``). The arrivals after a tree and
+       sign-off's port skew check have not run on it.
+   * - 31
+     - Chain 3 starts on a ``pclk`` register. Under the crossing bound the path from ``scan_in[3]`` was timed from the
+       core clock's mean arrival against a capture without latency, and the flow's setup repair after global routing
+       stalled on it at -164.6 ps.
+     - minor
+     - A bound of its own for the scan inputs into ``pclk`` registers, 1,500 ps without clock latency
+       (``806d67d``, ``doc/constraints.rst``). A setup-only false path served first, and sign-off's crossing check
+       failed it as unbounded.
+     - With the false path the seventh run's global routing repaired functional paths to -31.6 ps. The bound leaves
+       408 ps on the seventh run's routed database at SS (placement estimates). Sign-off has not run with it.
+   * - 32
+     - The tree builder put a double-spacing rule on the root net of every clock tree, the 516 gated clocks of the row
+       stores and level-B slots included, and the sixth run's global routing failed in a row store's slot-clock
+       stretch after its repairs.
+     - minor
+     - Global routing keeps the rule on the 18 trunk nets only (``afc0299``, ``flow/grt_pre.tcl``).
+     - On the sixth run's tree database the route's demand fell by 5%, hold buffers after global routing from 2,096 to
+       358, and the incremental routes ended without overflow. The seventh run routed in detail with no violation in
+       the row stores (``runs/route-seventh.rst``).
