@@ -219,6 +219,27 @@ The timing models match flat timing within 15 ps on setup, hold and the latest c
 clock-to-output is the latest one, up to 219 ps above the flat figure at the slow corner (``dim_ready``), which would
 hide hold misses at the top.
 
+ECO stage on this database
+--------------------------
+
+``make eco`` (``flow/eco.tcl``) ran on this database from 05:23 UTC at eight threads, with sign-off's SPEF of the
+slow and fast corners (``build/signoff/gju7/parasitics``) and the flow's own constraints. Its figures before the
+repair equal sign-off's: setup -34.5 ps at SS on 76 endpoints, hold -29.3 ps at SS and -16.9 ps at FF, 20 slew
+violators. Against those parasitics the repair reached:
+
+::
+
+    [INFO RSZ-0038] Inserted 105 buffers in 89 nets.                      (repair_design)
+    final |  0 | 41 |  0 | 0 | 4 | +0.0% |  0.350 | ... |  0.0 |  0 |   (setup, sizing and pin swaps only)
+    final |  0 | 208 | 0 | +0.0% |  5.018 |  0.000 | ...              (hold)
+    Repair: 313 cells added, 23 resized, 0 removed, 2041 nets to route
+
+The stage then routes the touched nets inside the routed database. The router's pin access took about 10 min, its
+first iteration 15 min with 6,388 violations left and its second about 18 min at eight threads, with a peak of 47 GB,
+close to a routing of the whole block. The 8 spacings at the macro rows stay in this database, so the router cannot
+reach 0 and the stage, which writes its database only with no violation left, will end with ``6_1_fill-failed.odb``.
+Its figures after routing are not in this record.
+
 Not checked
 -----------
 
