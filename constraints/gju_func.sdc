@@ -27,7 +27,11 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 # capture without latency: 44 ps short at SS after the tree. Its own bound
 # adds the port's 500 ps budget to the crossing's 1000 ps. Hold on it is left
 # to the crossing's own exception, so that the flow, which keeps that hold
-# check, repairs it as the shift mode needs.
-set_max_delay 1500 -ignore_clock_latency -from $scan_inputs -to [get_clocks pclk]
+# check, repairs it as the shift mode needs. Until the chains are stitched
+# the scan inputs drive nothing, and the bound is left out.
+set scan_loads [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}] -filter "direction == input"]
+if { [llength $scan_loads] > 0 } {
+  set_max_delay 1500 -ignore_clock_latency -from $scan_inputs -to [get_clocks pclk]
+}
 source constraints/gju_resets.sdc
 source constraints/gju_crossings.sdc

@@ -207,7 +207,8 @@ Every exception sits right below a comment that gives its reason. There is no cl
        routing at -164.6 ps (``runs/route-sixth.rst``). The path's own bound adds the port's 500 ps budget to the
        crossing's 1000 ps. A setup-only false path served first, and sign-off's crossing check failed it as an
        unbounded path between the clocks (``runs/route-seventh.rst``). Hold on the path stays under the crossing's
-       own exception.
+       own exception. Before the chains are stitched the scan inputs drive nothing and the bound is left out, so that
+       it never stands without a path.
    * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
      - all
      - Mode selection, as above.
