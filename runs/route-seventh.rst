@@ -234,11 +234,23 @@ violators. Against those parasitics the repair reached:
     final |  0 | 208 | 0 | +0.0% |  5.018 |  0.000 | ...              (hold)
     Repair: 313 cells added, 23 resized, 0 removed, 2041 nets to route
 
-The stage then routes the touched nets inside the routed database. The router's pin access took about 10 min, its
-first iteration 15 min with 6,388 violations left and its second about 18 min at eight threads, with a peak of 47 GB,
-close to a routing of the whole block. The 8 spacings at the macro rows stay in this database, so the router cannot
-reach 0 and the stage, which writes its database only with no violation left, will end with ``6_1_fill-failed.odb``.
-Its figures after routing are not in this record.
+The stage then routes the touched nets inside the routed database. The router's pin access took about 10 min at
+eight threads, its first iteration 15 min with 6,388 violations left, and its second 18 min with 380 left, with a
+peak of 47 GB, about the cost of routing the whole block. Its third iteration stopped on two pins without an access
+point, next to cells that the repair had placed:
+
+::
+
+    [ERROR DRT-1231] Pin g_lane\[0\].u_lane.u_buffer.g_slot\[45\].row\[20\]$_DFF_P_/D does not have access point
+    [ERROR DRT-1231] Pin g_lane\[0\].u_lane.u_buffer.g_slot\[3\].row\[51\]$_DFF_P_/SE does not have access point
+
+The script took the wires off the ten nets of those two flops and started the router again, which begins with pin
+access and a first iteration over the whole block once more. We stopped the stage at 06:16 UTC, because the 8 spacings
+at the macro rows stay in this database, so the router could not reach 0 and the stage, which writes its database
+only with no violation left, would not have written one. The machine went to the rerun with the macro gap instead.
+The figures after routing the change are therefore not known, and for the next database the stage should keep new
+cells off the pins of their neighbours (or give the router the blocked pins' nets before its first start), so that
+one router call suffices.
 
 Not checked
 -----------

@@ -68,8 +68,9 @@ Open, each with its figure and cause in `signoff/pending`:
 - Setup (-34.5 ps, 76 endpoints), hold (-29.3 ps), slew (20 pins): the flow repairs with global-route parasitics only.
   The ECO stage (`make eco`, `flow/eco.tcl`) repairs against sign-off's parasitics at both corners and routes the
   change. It was tried on the platform's `gcd` (`runs/eco-probe.rst`). On the seventh run's database its repair
-  reached +0.35 ps of setup and +5.0 ps of hold against sign-off's parasitics, before routing the change, which had
-  not ended when this was written (`runs/route-seventh.rst`).
+  reached +0.35 ps of setup and +5.0 ps of hold against sign-off's parasitics. Routing the change went from 6,388 to
+  380 violations in two router iterations and then stopped on two pins without access (DRT-1231); the stage was
+  stopped during its retry, so no repaired database exists yet (`runs/route-seventh.rst`).
 - Clock slew: 56 clock pins over 60 ps at TT, worst 80.7 ps, on level-B slots' leaf nets.
 - Port skew: chain 5 started on a flop behind a clock gate, 76 ps after the mean. The stitch ends every chain on an
   ungated flop since `596cfef`, not yet through a clock tree.
