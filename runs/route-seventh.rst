@@ -252,10 +252,44 @@ The figures after routing the change are therefore not known, and for the next d
 cells off the pins of their neighbours (or give the router the blocked pins' nets before its first start), so that
 one router call suffices.
 
+Rerun with the macro gap
+------------------------
+
+The rerun took the seventh run's synthesis (the same netlist) into a work folder of its own (``build/flow8``) and ran
+from the floorplan at ``e381470``, with level B one M4 track below level A. Its stitch and constraints are those of
+the seventh run, not the later ones (ungated chain ends in ``596cfef``, the scan-input bound in ``806d67d`` and
+``5e6ee8c``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Seventh run
+     - Rerun with the gap
+   * - Placement (global placement at four threads)
+     - 6 min 52 s
+     - 7 min 19 s
+   * - Repair after the tree
+     - -3.1 ps, 10 endpoints; 4,988 hold buffers
+     - -9.2 ps, 65 endpoints; 4,695 hold buffers
+   * - Global-route demand, total
+     - 2,395,634
+     - 2,382,458
+   * - Setup after global routing's repair
+     - -31.6 ps, 585 endpoints
+     - -22.1 ps, 120 endpoints
+   * - Slew buffers and hold buffers after global routing
+     - 1,709 and 325
+     - 1,586 and 507
+   * - Overflow
+     - 0
+     - 0
+
+Its detailed routing started at 06:17 UTC at 14 threads.
+
 Not checked
 -----------
 
-- The rerun from the floorplan with the macro gap was started in a work folder of its own; its figures belong to the
-  next record.
 - The designed clock trunk (``flow/clock_tree.tcl``) is still not wired in, and the band under level B is still spread
   by the placement density alone.
