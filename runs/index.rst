@@ -326,3 +326,12 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      - 8 (router), 0 (deck)
      - 23,360 cells, 11,798 macros (sign-off)
      - ``route-seventh.rst``
+   * - Seventh run's rerun with the macro gap (floorplan at ``e381470``, ``build/flow8``)
+     - global routing; detailed routing started
+     - -22.1 (global route, 120 endpoints)
+     - -0.55 (global route)
+     - +5.0 (global route repair)
+     - 0
+     -
+     -
+     - ``route-seventh.rst``
