@@ -74,9 +74,12 @@ Open, each with its figure and cause in `signoff/pending`:
 - Clock slew: 56 clock pins over 60 ps at TT, worst 80.7 ps, on level-B slots' leaf nets.
 - Port skew: chain 5 started on a flop behind a clock gate, 76 ps after the mean. The stitch ends every chain on an
   ungated flop since `596cfef`, not yet through a clock tree.
-- Two constraint findings of the seventh run are fixed in the committed files (`806d67d`): the scan input into the
+- Two constraint findings of the seventh run are fixed in the committed files (`806d67d`, `5e6ee8c`): the scan input into the
   chain that starts on a `pclk` register has its own delay bound, and `signoff/gju.toml` states the scan ports'
   functional budgets.
+
+No release has been made: release 1.0 waits for a closure run of `make signoff SIGNOFF_FLAGS=--record` from a
+clean clone.
 
 Also open: the clock tree is still the tool's H-tree, not the designed trunk of `flow/clock_tree.tcl`
 (`runs/clock-second.rst`); the band under level B is spread by the placement density alone; the hand-off timing
