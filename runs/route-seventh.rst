@@ -209,6 +209,12 @@ What failed:
      - setup, hold and exception counts differ from ``runs/signoff.csv``
      - the file holds the whole run at ``8b9eb9e``
 
+The clock pins over the slew limit are all data registers of level-B buffer slots 2, 5 and 7 to 11 (14 in slot 11,
+9 in slot 10, 8 each in slots 5 and 9). The leaf nets of slots 5, 9, 10 and 11 that reach ``data[67]`` each carry 10
+pins spread over about 54 x 49 um, where the same leaf of slots 0 to 4 and 6 spans 11 to 16 um, so the tree builder's
+sink clustering let a few leaves run the width of a slot. A bound on the cluster diameter (``CTS_CLUSTER_DIAMETER``)
+is the next run's fix to try; it has not been tried.
+
 Against the whole run at ``8b9eb9e`` (first pass only), setup went from -57.4 ps on 2,422 endpoints to -34.5 ps on
 76, shift-mode hold from -313 ps to -29.3 ps, slew from 606 pins over to 20, and clock pins over the slew limit from
 152 to 56.
