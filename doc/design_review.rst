@@ -171,7 +171,8 @@ detailed routing or sign-off.
        2,000,000 cycles at two and at four lanes) found no mismatch, and a bounded miter from reset found no
        counterexample in 34 frames. Both ran outside the repository. Equivalence with the frozen RTL is not proven. The
        head array's entries are still the fifth run's worst endpoints at placement (-96.5 ps, with row 25 in the same
-       run). Detailed routing and sign-off have not run on it.
+       run). On the seventh run's routed database sign-off puts the worst path in lane 1's head array again, from
+       ``first_segment_select`` into ``list_held``, at -34.5 ps on 76 endpoints (``runs/route-seventh.rst``).
    * - 22
      - The functional and MBIST constraints gave ``scan_in`` and ``scan_out`` no delays, so the whole run's constrained
        check failed on them.
@@ -179,16 +180,17 @@ detailed routing or sign-off.
      - The scan ports take the stream ports' budgets in both modes, 500 ps in and 400 ps out (``02ce1fb``).
      - ``signoff run --early`` on the fifth run's global placement passed the constrained check (26 of 26) and the SDC
        check. The chains are not stitched at that stage, so the early check does not judge the scan ports' delays.
-       The cover is the constrained check of a whole sign-off run, which has not run since. The fifth run did time
-       ``scan_out`` against the new budget (row 28).
+       The seventh run's sign-off passed the constrained check's port items in every mode. Its crossing item failed
+       on the scan input into ``pclk`` (row 31), and its SDC check found no port entry for these budgets, which
+       ``signoff/gju.toml`` states since ``806d67d``.
    * - 23
      - The chains are stitched after the flow has buffered the ports, so every ``scan_in`` reached its first scan flop
        with no input buffer (electrical check, the whole run).
      - minor
      - Scan stitching places a ``BUFx2`` at each ``scan_in`` port, which drives the chain on a net of its own
        (``9dc31e4``).
-     - The fifth run stitched 16 chains of 1,933 to 1,934 flops with it. The electrical check and ``make scan-shift``
-       need a final database, which no run has built since, so neither has run on it.
+     - The seventh run's sign-off passed the electrical check's port-buffer item, and ``make scan-shift`` passed on
+       its final netlist (16 chains of 1,933 to 1,934 flops).
    * - 24
      - The shift mode times pclk and the core clock as one system. pclk reached its registers 66 ps after its port and
        the core clock 396 ps after its own, so hold on the APB handshake's paths into core-clock registers failed by
@@ -197,8 +199,9 @@ detailed routing or sign-off.
      - After the tree, ``BUFx2`` stages go in at the root of pclk until the pclk registers' mean arrival is within
        10 ps of the register file's core-clock registers' at SS (``871f5bf``).
      - The fifth run's clock tree stage added 17 stages, 487.7 ps against 473.8 ps at SS by the stage's own figures.
-       Shift-mode hold was not timed on that database. Sign-off's slack check needs a routed database, which no run
-       has built since.
+       Means at SS were not enough (``doc/constraints.rst``). Since the seventh run the flow also repairs hold between
+       the two clocks (``flow/gju.sdc``), and that run's sign-off read shift-mode hold at -29.3 ps at SS on 20
+       endpoints, against -313 ps in the whole run (``runs/route-seventh.rst``).
    * - 25
      - The first pass of detailed routing left 64,348 rule violations and 10,768 shorts in the whole run. 54% of
        the router's markers lay in five rows of tiles just south of the level-A macros, packed to 63 to 67% of their
@@ -209,17 +212,18 @@ detailed routing or sign-off.
      - The fifth run reached global routing with the band at most 56%, no overflow, and setup at -45.4 ps with 856
        endpoints after the router's repair. A trial at 0.55 failed global routing with congestion after its repair.
        On the old placement the layer setting cut the first pass's violations at its 30% mark by 9.5% in a probe
-       (``runs/route-fourth.rst``). Detailed routing, and with it the routing, DRC, LVS and slew checks, has not run
-       on the new placement.
+       (``runs/route-fourth.rst``). On the seventh run the router's first pass left 48,599 violations and its
+       sixteenth iteration 8 (row 29). Sign-off found no DRC deck violation beyond stock markers, LVS passed, and 20
+       pins stayed over the slew limit at SS (``runs/route-seventh.rst``).
    * - 26
      - The floorplan script sized the core from the current netlist at 52% utilization, so any netlist change after the
        freeze, such as row 21, could draw an outline other than the frozen one.
      - minor
      - The script takes the frozen die (313.2 x 209.52 um) and core (308.88 x 205.2 um) and reports the utilization of
        the current netlist in it. The locked limits hold the die area to 64,950 to 66,300 um2 (``499bcd0``).
-     - The floorplan stage at ``499bcd0`` reported 52.2% with the netlist of row 21, as the commit records. The fifth
-       run was made before this change. Sign-off's die-area goal and the outline rows of ``make check-targets`` have
-       not run on a database from this script.
+     - The floorplan stage at ``499bcd0`` reported 52.2% with the netlist of row 21, as the commit records. On the
+       seventh run's database sign-off's goals passed with a die area of 65,621.7 um2, and ``make check-targets``
+       passed its outline rows (52.22% at floorplan, 55.47% after routing).
    * - 27
      - With M5 straps 4.32 um apart, every rail carried a stacked via from M2 to M5, with pads on M3 and M4, every
        4.32 um. The first routing pass left its shorts and V3 cut-spacing faults on those layers.
@@ -230,8 +234,8 @@ detailed routing or sign-off.
      - On the placement of ``499bcd0``, ``flow/probe/ir.tcl`` gave a worst drop of 3.86 mV on the old grid and 5.00 mV
        on the new (vectorless, TT, 76 mW). That puts the sign-off figure near 11.7 mV (1.67%), an estimate. Grid vias
        on ``VDD`` fell from 75,542 to 29,198, and a global-route probe of the same placement found 3.6% more capacity
-       on M3 and 1.6% more on M4, as the commit records. Sign-off's grid and IR checks and detailed routing have not
-       run on this grid.
+       on M3 and 1.6% more on M4, as the commit records. On the seventh run's routed database sign-off's grid check
+       passed and its IR check read 1.35% (9.47 mV at 134.1 mW), an estimate.
    * - 28
      - The last flops of chains 13 to 15 sit far from their ``scan_out`` ports, and the output buffer stood at the last
        flop. In the fifth run the wire after ``scan_out_buffer_15`` took 506 ps with 1,526 ps of slew, and
@@ -243,7 +247,9 @@ detailed routing or sign-off.
        port on both sides. Repeaters alone, at 40 um and at 100 um, still missed the budget by 147 ps and 24 ps on
        chain 15.
      - The stitch on the placement of ``8af5fae`` leaves at least 158 ps on every ``scan_in`` and ``scan_out`` path
-       with ideal clocks (``doc/floorplan.rst``). Timing after the tree and routing is not recorded yet.
+       with ideal clocks (``doc/floorplan.rst``). On the seventh run's routed database every scan port meets setup in
+       sign-off, and hold misses by up to 21.2 ps at FF from ``scan_in[5]`` and ``scan_in[4]`` into their first
+       flops.
    * - 29
      - The two rows of run-store macros abutted. Level A's ``rd_out[0]`` pin lies 0.048 um above the macro's lower
        edge, so its wire came 0.048 um from the level-B macro's M4 blockage, where M4 keeps 0.072 um from wide metal.
