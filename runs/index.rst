@@ -327,11 +327,11 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      - 23,360 cells, 11,798 macros (sign-off)
      - ``route-seventh.rst``
    * - Seventh run's rerun with the macro gap (floorplan at ``e381470``, ``build/flow8``)
-     - global routing; detailed routing started
+     - global routing; detailed routing lost with the machine after its first iteration
      - -22.1 (global route, 120 endpoints)
      - -0.55 (global route)
      - +5.0 (global route repair)
      - 0
-     -
+     - 48,516 after the first iteration
      -
      - ``route-seventh.rst``

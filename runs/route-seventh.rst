@@ -292,7 +292,9 @@ the seventh run, not the later ones (ungated chain ends in ``596cfef``, the scan
      - 0
      - 0
 
-Its detailed routing started at 06:17 UTC at 14 threads.
+Its detailed routing started at 06:17 UTC at 14 threads, and its first iteration left 48,516 violations against
+48,599 on the seventh run. The machine was then replaced, and the route and its build folder were lost before the
+router's later iterations could be read. The eighth run starts again from synthesis at the later commits.
 
 Not checked
 -----------
