@@ -102,11 +102,12 @@ finish: route
 	$(ORFS_DRT) finish
 
 # Layout picture of the final block, from its GDS and database.
-picture: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.odb
+PICTURE_RESULTS ?= $(FLOW_RESULTS)
+picture: $(PICTURE_RESULTS)/6_final.gds $(PICTURE_RESULTS)/6_final.odb
 	mkdir -p $(FLOW_WORK)/final
-	FLOW_ODB=$(FLOW_RESULTS)/6_final.odb FLOW_BOXES=$(FLOW_WORK)/final/boxes.txt \
+	FLOW_ODB=$(PICTURE_RESULTS)/6_final.odb FLOW_BOXES=$(FLOW_WORK)/final/boxes.txt \
 	  $(OPENROAD) flow/picture_boxes.tcl > $(FLOW_WORK)/final/boxes.log
-	klayout -zz -r flow/picture_final.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	klayout -zz -r flow/picture_final.py -rd gds=$(PICTURE_RESULTS)/6_final.gds \
 	  -rd boxes=$(FLOW_WORK)/final/boxes.txt -rd png=$(FLOW_WORK)/final/gju_final.png
 
 # IR drop feed points for sign-off, where the chip's M8 straps cross the M7
@@ -198,17 +199,23 @@ include flow/eco.mk
 # runs even after a failure, and the target fails if any step did.
 # SIGNOFF_FLAGS passes further options to the sign-off command, for example
 # --record to write the run's figures to runs/signoff.csv.
+# The final database is the ECO stage's (flow/eco.mk), on top of the routed
+# base database.
 SIGNOFF_OUT = build/signoff/gju
 SIGNOFF_FLAGS ?=
+FINAL_VARIANT = eco
+FINAL_RESULTS = $(FLOW_WORK)/results/asap7/gju/$(FINAL_VARIANT)
+FINAL_CHECKS = ODB=$(FINAL_RESULTS)/6_final.odb FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
+  NETLIST=$(FINAL_RESULTS)/6_final.v VIEWS_ODB=$(FINAL_RESULTS)/6_final.odb VIEWS_GDS=$(FINAL_RESULTS)/6_final.gds
 .PHONY: signoff
-signoff: finish latency
+signoff: eco latency
 	@failed=0; \
-	signoff run signoff/gju.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || failed=1; \
-	$(MAKE) --no-print-directory check-targets ODB=$(FLOW_RESULTS)/6_final.odb BENCH_REPORT=$(SIGNOFF_OUT)/report.json || failed=1; \
-	$(MAKE) --no-print-directory scan-shift || failed=1; \
-	$(MAKE) --no-print-directory -j 2 bist-netlist || failed=1; \
+	signoff run signoff/gju.toml -D variant=$(FINAL_VARIANT) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) --no-print-directory check-targets $(FINAL_CHECKS) BENCH_REPORT=$(SIGNOFF_OUT)/report.json || failed=1; \
+	$(MAKE) --no-print-directory scan-shift $(FINAL_CHECKS) || failed=1; \
+	$(MAKE) --no-print-directory -j 2 bist-netlist $(FINAL_CHECKS) || failed=1; \
 	$(MAKE) --no-print-directory xcheck || failed=1; \
 	$(MAKE) --no-print-directory -j 3 bist-rtl || failed=1; \
-	$(MAKE) --no-print-directory views || failed=1; \
+	$(MAKE) --no-print-directory views $(FINAL_CHECKS) || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "make signoff: a step failed"; fi; \
 	exit $$failed

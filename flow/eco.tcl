@@ -140,27 +140,48 @@ dict for {name net} $setup_nets {
   }
 }
 global_route -start_incremental
+
+# The repair times the nets that it changes by their global routes. With no
+# estimate of its own it fell back to wire load models (EST-0027) and, on gcd,
+# expected -7.7 ps of setup where the routed result gave -28.5 ps. The estimate
+# covers every net, so sign-off's parasitics are read over it again.
+estimate_parasitics -global_routing
+dict for {corner spef} $spef_files {
+  read_spef -corner $corner $spef
+}
+report_figures estimate
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 # Setup repair sizes and swaps pins only. Rebuffering found no global routes
 # for its trees on a routed database (RSZ-0075 on every driver) and left the
 # design worse than sizing alone.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence unbuffer,sizeup,swap,vt_swap -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence sizeup,swap,vt_swap -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # LEGALIZATION
 # Every cell that the repair left alone is locked, so that only new and
-# resized cells move and the untouched wiring stays valid.
+# resized cells move and the untouched wiring stays valid. New and resized
+# cells keep one site free on each side: on the seventh run's database, the
+# router found no access point on two pins of untouched flops that a new
+# cell abutted (DRT-1231), and stopped in its third iteration
+# (runs/route-seventh.rst).
 set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set padded 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] ne "PLACED" } {
+    continue
+  }
+  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    dpl::set_padding_inst $inst 1 1
+    incr padded
+  }
+}
+puts "ECO: $padded new or resized cells placed with one free site on each side"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -197,14 +218,14 @@ set removed [expr { [dict size $masters] + $added - [llength [$block getInsts]] 
 set report [open $eco_report a]
 puts $report "Repair: $added cells added, $resized resized, $removed removed, $unwired nets to route"
 close $report
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # DETAILED ROUTING
 # The router can stop with DRT-1231 on a pin next to a moved cell whose own
 # net was not touched. That pin's nets lose their wiring as well, and the
 # router starts again.
 set_thread_count $::env(NUM_CORES)
-set route_attempts 5
+set route_attempts 2
 for { set attempt 1 } { 1 } { incr attempt } {
   set failed [catch {
     tee -variable route_log [list detailed_route -output_drc $reports/eco_drc.rpt \

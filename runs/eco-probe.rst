@@ -91,10 +91,49 @@ What failed on the way
 - With rebuffering in the setup repair, ``makeBufferedNet`` failed on every driver (``RSZ-0075``) and the result was
   worse (-31.4 ps, five slew violators at slow). Setup repair now sizes and swaps pins only.
 
+Second probe: estimates under the SPEF
+--------------------------------------
+
+The first probe's log shows ``EST-0027`` (no estimated parasitics, wire load models used) before each repair, so
+every net that the repair changed was timed by a wire load model. We ran the stage again on the same ``gcd`` database
+(2026-12-23, two threads, stand-in SPEF as before) with three changes to ``flow/eco.tcl``:
+
+- Once the incremental global router is started, ``estimate_parasitics -global_routing`` gives the repair an estimate
+  for the nets it changes, and both SPEF files are read over it again. The figures taken right after (``estimate``
+  in ``eco.rpt``) equal those before it, so the SPEF values stand for every untouched net.
+- New and resized cells keep one free site on each side in legalization, against the seventh run's ``DRT-1231``
+  (``runs/route-seventh.rst``).
+- Setup repair sizes and swaps only. With unbuffering in the sequence, the repair removed three buffers, its worst
+  slack went from -28.6 to -39.4 ps and back during the pass, and the routed result had 11 slew violators at the
+  slow corner against the probe's 60 ps limit.
+
+With the estimate, the incremental router's end reported congestion (``GRT-0116``) and stopped the stage, so it now
+ends with ``-allow_congestion`` and the detailed router resolves the overflow (71, 11, 9, then 0 violations).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Slow corner, setup
+     - Repair's own figure
+     - Routed result
+     - Difference
+   * - Wire load models (first probe)
+     - -7.7 ps
+     - -28.5 ps
+     - 20.8 ps optimistic
+   * - Global-route estimate, sizing and swaps (second probe)
+     - -29.9 ps
+     - -20.7 ps
+     - 9.2 ps pessimistic
+
+In the second probe the repair added 41 cells and resized 16, hold closed at both corners (+6.3 ps slow, +18.4 ps fast),
+there were no slew or capacitance violators, and the whole stage took 65 s.
+
 Not checked
 -----------
 
-- The retry after ``DRT-1231`` never ran, since no pin lost its access point.
+- The retry after ``DRT-1231`` never ran in either probe, since no pin lost its access point.
 - Slew and capacitance repair had nothing to fix.
 - DRC was judged by the router's own count and the antenna check only. KLayout DRC and sign-off were not run on the
   result.
