@@ -332,9 +332,10 @@ The tree is built after placement by the flow's ``clock_tree_synthesis`` from th
 ``BUFx12_ASAP7_75t_L`` only and clock wires estimated on M5. The tool builds its own H-tree from that root, with the
 258 clock gates on one branch and the ungated registers on another, and balances the leaves. It does not build the
 trunk into the south band with one branch per channel that the plan drew, and we have not built that trunk by hand.
-Each leaf drives at most 16 sinks within 24 um (``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``). With the builder's
-own bounds, a few leaves of the level-B slots spanned about 54 x 49 um, and their clock pins went up to 80.7 ps of slew
-at TT against the 60 ps limit (``runs/route-seventh.rst``).
+The builder chooses its own leaf clusters. With them, a few leaves of the level-B slots spanned about 54 x 49 um,
+and their clock pins went up to 80.7 ps of slew at TT against the 60 ps limit (``runs/route-seventh.rst``). A bound
+of 16 sinks within 24 um on every leaf put setup at -189.5 ps on 4,874 endpoints before the repair after the tree
+(``runs/route-eighth.rst``), so the flow keeps the builder's clusters.
 
 - Before the tree, ``flow/cts_pre.tcl`` stitches the chains, takes the 20 SRAM clock pins off ``clk`` so that the
   tool does not give them a tree of their own, and puts a ``BUFx4_ASAP7_75t_L`` beside each, because a pin loads

@@ -83,12 +83,6 @@ export PRE_CTS_TCL        = $(PROJECT_FLOW)/cts_pre.tcl
 export POST_CTS_TCL       = $(PROJECT_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST       = BUFx12_ASAP7_75t_L
-# Leaf clusters of at most 16 sinks within 24 um. With the builder's own
-# bounds, leaves of level-B slots 5, 9, 10 and 11 each drove 10 clock pins over
-# about 54 x 49 um, and 56 clock pins went over the 60 ps slew limit at TT on
-# the seventh run's routed block (runs/route-seventh.rst).
-export CTS_CLUSTER_SIZE     = 16
-export CTS_CLUSTER_DIAMETER = 24
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 5
 # Repairs see estimated parasitics. The extracted ones of the first routing

@@ -335,3 +335,12 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      - 48,516 after the first iteration
      -
      - ``route-seventh.rst``
+   * - Eighth run, leaf clusters bounded to 16 sinks in 24 um (``aa43ea4``)
+     - clock tree, stopped in setup repair
+     - -189.5 entering repair, -90.3 when stopped (4,874 endpoints)
+     -
+     -
+     -
+     -
+     -
+     - ``route-eighth.rst``
