@@ -23,10 +23,16 @@ $(ECO_SPEF_OUT)/parasitics/SS.spef $(ECO_SPEF_OUT)/parasitics/FF.spef &: \
 # The stage runs again when the base database, the script or the parasitics
 # change. A run that leaves routing violations writes 6_1_fill-failed.odb and
 # fails.
-$(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
+# Clock leaves over the slew limit are split first (flow/eco_clock.tcl), in a
+# session of its own, so that the repair's session starts from a database
+# whose new nets are only unrouted.
+ECO_INPUTS = ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST))
+$(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb flow/eco_load.tcl flow/eco_clock.tcl flow/eco.tcl \
+  $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
+	$(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=6_eco_clock \
+	  ECO_ODB=$(abspath $(FLOW_RESULTS)/6_final.odb) $(ECO_INPUTS) run
 	$(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_ODB=$(abspath $(FLOW_RESULTS)/6_final.odb) \
-	  ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) run
+	  ECO_ODB=$(abspath $(ECO_RESULTS)/6_0_clock.odb) $(ECO_INPUTS) run
 	$(ORFS_ECO) do-6_report
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb

@@ -130,6 +130,49 @@ ends with ``-allow_congestion`` and the detailed router resolves the overflow (7
 In the second probe the repair added 41 cells and resized 16, hold closed at both corners (+6.3 ps slow, +18.4 ps fast),
 there were no slew or capacitance violators, and the whole stage took 65 s.
 
+Third probe: clock leaves
+-------------------------
+
+Sign-off fails clock pins over 60 ps of slew at TT, and the flow's repairs do not touch clock nets. The stage
+therefore starts with a session of its own (``flow/eco_clock.tcl``) that splits every leaf net with a register clock
+pin over 55 ps at the slow corner. The sinks are halved across the leaf's longer side, the leaf's buffer moves to the
+middle of one half, and a twin of the same master, fed from the same input, goes to the middle of the other. The
+buffers are legalized with one free site on each side, their nets lose their wiring and take new names, so that the
+SPEF's values for the old pins do not apply, and the incremental global router routes them and stores their guides.
+In the repair's own session the global-route estimate stopped with ``EST-0005`` as long as a net had no guide, which
+is why the split runs first and ends with the router.
+
+On ``gcd`` we set the threshold to 45 ps, which split all four leaves of its tree (4 + 4 to 5 + 6 sinks). Figures are
+OpenROAD's extraction of the base and of the stage's result, read at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Base
+     - After the stage
+   * - Worst register clock pin slew
+     - 56.8 ps
+     - 34.1 ps
+   * - Clock pins over 45 ps
+     - 35
+     - 0
+   * - Setup skew (``report_clock_skew``)
+     - 38.9 ps
+     - 38.5 ps
+   * - Setup WNS at slow (failing endpoints)
+     - -36.7 ps (7)
+     - -22.3 ps (7)
+   * - Hold WNS at slow (failing endpoints)
+     - -32.7 ps (30)
+     - -13.6 ps (15)
+
+The repair expected hold to close at both corners, but after routing 15 endpoints still missed at the slow corner.
+In this probe every leaf of the tree changed, and the repair timed the new clock nets by their global routes, so
+clock arrivals moved again when they were routed. On the block only the leaves over the limit change. A miss that
+stays after one pass needs a second pass of the stage on its own result, which ``make eco`` does not yet run.
+
 Not checked
 -----------
 
