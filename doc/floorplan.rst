@@ -334,8 +334,8 @@ The tree is built after placement by the flow's ``clock_tree_synthesis`` from th
 trunk into the south band with one branch per channel that the plan drew, and we have not built that trunk by hand.
 The builder chooses its own leaf clusters. With them, a few leaves of the level-B slots spanned about 54 x 49 um,
 and their clock pins went up to 80.7 ps of slew at TT against the 60 ps limit (``runs/route-seventh.rst``). A bound
-of 16 sinks within 24 um on every leaf put setup at -189.5 ps on 4,874 endpoints before the repair after the tree
-(``runs/route-eighth.rst``), so the flow keeps the builder's clusters.
+of 16 sinks within 24 um on every leaf was tried and stopped during the repair after the tree, before its slew was
+measured (``runs/route-eighth.rst``). The ECO stage splits the leaves that stay over the limit on the routed block.
 
 - Before the tree, ``flow/cts_pre.tcl`` stitches the chains, takes the 20 SRAM clock pins off ``clk`` so that the
   tool does not give them a tree of their own, and puts a ``BUFx4_ASAP7_75t_L`` beside each, because a pin loads

@@ -337,7 +337,7 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      - ``route-seventh.rst``
    * - Eighth run, leaf clusters bounded to 16 sinks in 24 um (``aa43ea4``)
      - clock tree, stopped in setup repair
-     - -189.5 entering repair, -90.3 when stopped (4,874 endpoints)
+     - -189.5 entering repair, -90.3 when stopped (4,874 endpoints), as without the bound
      -
      -
      -

@@ -23,10 +23,11 @@ The seventh run's clock pins over the 60 ps slew limit sat on a few level-B slot
     [INFO RSZ-0094] Found 4874 endpoints with setup violations.
            0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -189.545 |  -203114.3 |  -352235.5 |   4874 | g_lane\[0\].u_lane.u_heads.g_compare\[2\].field\[39\]$_DFF_P_/D
 
-The seventh run's tree left the same repair at -3.1 ps on 10 endpoints, and on the placement of
-``runs/clock-second.rst`` the builder's tree with its own clusters entered it at -46.4 ps. After 1,755
-iterations (about 12 minutes) the repair stood at -90.3 ps on 4,874 endpoints, with a clock gate's enable in lane 1
-(``u_merge_16.g_slot[11].u_slot_gate.u_icg/EN``) as its worst, and we stopped the stage. The stage wrote no database,
-so the tree's arrivals by region were not measured, and the cause of the lost slack is not shown. The bound was taken
-out again, and the clock tree stage ran again on the same placement with the builder's own clusters. The clock pins'
-slew stays an open item.
+After 1,755 iterations (about 12 minutes) the repair stood at -90.3 ps on 4,874 endpoints, with a clock gate's enable in lane 1
+(``u_merge_16.g_slot[11].u_slot_gate.u_icg/EN``) as its worst. We took that for a cost of the bound and stopped the
+stage, so it wrote no database. The stage then ran again on the same placement with the builder's own clusters, and
+it entered the repair at -186.3 ps on 4,867 endpoints and followed the same course (-90.3 ps at its iteration 1,883,
+-74.8 ps at 2,072). The sixth run's repair had started from a total of the same size (-186.6 ns at its end,
+``runs/route-sixth.rst``). The bound therefore did not cause the slack at the start of the repair, and stopping it
+was a mistake that cost one clock tree stage. What the bound does to the clock pins' slew is still not measured.
+The ECO stage now splits leaves over the slew limit on the routed database instead (``runs/eco-probe.rst``).
