@@ -31,3 +31,52 @@ it entered the repair at -186.3 ps on 4,867 endpoints and followed the same cour
 ``runs/route-sixth.rst``). The bound therefore did not cause the slack at the start of the repair, and stopping it
 was a mistake that cost one clock tree stage. What the bound does to the clock pins' slew is still not measured.
 The ECO stage now splits leaves over the slew limit on the routed database instead (``runs/eco-probe.rst``).
+
+Clock tree and global routing
+-----------------------------
+
+The clock tree stage took 31 min at eight threads. The ``pclk`` root chain came out at 16 stages again, and the repair
+after the tree ended as follows::
+
+    final |       6 |     817 |      103 |      1 |    29 |    +0.0% |   -4.235 |  -185741.3 |      -11.9 |      8 | u_input.u_skid_gate.u_icg/ENA
+    [INFO RSZ-0032] Inserted 4964 hold buffers.
+    worst slack max -4.25
+    worst slack min -12.92
+
+``make clock-report`` on that database gives 84.0 ps of skew over the 30,887 core clock sinks at SS (401.9 to
+485.9 ps), and the SRAM clock pins lead their registers by 5.5 ps at best and lag them by up to 49.2 ps
+(``g_ram_b[5]``), where the plan wants a lead of about 50 ps. These figures rest on the macros' typical-only Liberty
+and are estimates.
+
+Global routing took 23 min at 12 threads, without overflow (31.3% of the capacity used, M2 at 57.0%). Its repairs
+added 1,565 buffers for slew and capacitance and 247 for hold, and left setup at -29.8 ps on 546 endpoints, worst at
+the join window's clock-gate enable (``u_join.window_gate.u_icg/ENA``). That is above the 20 ps at which we meant to
+start detailed routing. We routed anyway, because the ECO stage, which repairs with sign-off's parasitics, is now the
+step that takes the last of setup, hold, slew and clock slew, and a second pass at global routing would not have
+moved the worst path, which the repair reaches one endpoint at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Seventh run
+     - Eighth run
+   * - Setup after the repair after the tree (SS, placement parasitics)
+     - -3.1 ps, 10 endpoints
+     - -4.2 ps, 8 endpoints
+   * - Hold buffers after the tree
+     - 4,988
+     - 4,964
+   * - Setup after global routing's repair
+     - -31.6 ps, 585 endpoints
+     - -29.8 ps, 546 endpoints
+   * - Slew and hold buffers after global routing
+     - 1,709 and 325
+     - 1,565 and 247
+   * - Overflow
+     - 0
+     - 0
+
+``make eco`` started at 08:31 UTC. It routes the base database in detail at 14 threads, finishes it, extracts it
+with sign-off's parasitics check, and runs the ECO stage on it.
