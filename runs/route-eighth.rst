@@ -78,5 +78,22 @@ moved the worst path, which the repair reaches one endpoint at a time.
      - 0
      - 0
 
+Detailed routing
+----------------
+
 ``make eco`` started at 08:31 UTC. It routes the base database in detail at 14 threads, finishes it, extracts it
-with sign-off's parasitics check, and runs the ECO stage on it.
+with sign-off's parasitics check, and runs the ECO stage on it. The router's first call ended clean in its seventh
+iteration, so no bound ran after it (41 min 20 s, 7.7 CPU-hours, peak 49.0 GB with about 4 GB in swap during the
+first iteration)::
+
+    [INFO DRT-0199]   Number of violations = 48448.
+    [INFO DRT-0199]   Number of violations = 6099.
+    [INFO DRT-0199]   Number of violations = 3930.
+    [INFO DRT-0199]   Number of violations = 135.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+This is the first database of the block that the router finished without a violation. The seventh run's 8 M4
+spacings at the macro rows are gone with the one-track gap between the rows. Fill, the final report and the GDS
+followed in 9 min, and the base database was complete at 09:21 UTC.
