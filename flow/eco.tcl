@@ -64,9 +64,11 @@ set pins_before [net_pins]
 # global router, which must be started first. Without it the resizer crashes
 # (addDirtyNet, signal 11). That router keeps a net's detailed wiring as its
 # route, which reaches only some pins once a cell on the net is resized
-# (RSZ-0074). The nets of every cell on a failing setup path therefore lose
-# their wiring before the repair, and are routed afresh. Their SPEF values
-# stay until the repair changes them.
+# (RSZ-0074). The signal nets of every cell on a failing setup path therefore
+# lose their wiring before the repair, and are routed afresh. Their SPEF values
+# stay until the repair changes them. Clock nets keep their wiring, since the
+# repair changes no clock cell: on the eighth run 48 of the 397 violations
+# that the router left were on rerouted core clock nets beside the rails.
 set setup_nets {}
 foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
   foreach pin [get_property $path points] {
@@ -76,7 +78,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpo
     }
     foreach other [[$iterm getInst] getITerms] {
       set net [$other getNet]
-      if { $net ne "NULL" && ![$net isSpecial] } {
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" } {
         dict set setup_nets [$net getName] $net
       }
     }
