@@ -344,3 +344,12 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      -
      -
      - ``route-eighth.rst``
+   * - Eighth run (synthesis ``bbf504e`` inputs, tree ``7885941``)
+     - detailed routing (7 iterations), fill, GDS; ECO stage failed in routing; sign-off cut off
+     - -32.7 (sign-off, SS, extracted); +0.49 in the ECO repair's own estimate
+     -
+     - -9.3 at FF and at SS in shift (sign-off)
+     - 0
+     - 0 (router), 397 left by the ECO stage's routing
+     -
+     - ``route-eighth.rst``

@@ -97,3 +97,59 @@ first iteration)::
 This is the first database of the block that the router finished without a violation. The seventh run's 8 M4
 spacings at the macro rows are gone with the one-track gap between the rows. Fill, the final report and the GDS
 followed in 9 min, and the base database was complete at 09:21 UTC.
+
+ECO stage
+---------
+
+Sign-off's parasitics check extracted the base database in 13 min (SS, TT and FF SPEF). The clock session found 38
+leaf nets with a register or SRAM clock pin over 55 ps at SS. It split the 18 level-B slot leaves among them (4 to 6
+sinks a side) and left the 20 SRAM clock buffers' nets alone, since each drives one pin. The repair session then
+read, against sign-off's SPEF:
+
+::
+
+    before slow  setup WNS     -32.7 ps  failing endpoints     90
+    before slow  hold  WNS     -19.9 ps  failing endpoints     13
+    before fast  hold  WNS     -31.3 ps  failing endpoints     72
+    before slow  slew violators     19
+    Repair: 452 cells added, 17 resized, 0 removed, 2219 nets to route
+
+With global-route estimates for the changed nets the repair reached +0.49 ps of setup and +5.03 ps of hold, with 175
+slew buffers and 81 hold buffers. Routing the change took 3 min of pin access, then 7,215 and 483 violations in two
+iterations of about 11 min each. In the third iteration the router stopped on ``DRT-1231`` at
+``g_lane[1].u_lane.u_buffer.g_slot[3].row[50]/D``, a flop that the repair had not touched, in the same row store
+slot as the seventh run's stop, so padding the new cells did not prevent it. The retry took the wires off that flop's
+nets and routed again from pin access. It went 7,644, 883, 687, 407 and then held at 397 violations for 60
+iterations (276 on M2, 167 end-of-line keep-outs, 87 shorts), and the stage wrote no database. 48 of the 397 lie on
+core clock nets, which lost their wiring because the cells of failing setup paths include their launch flops' clock
+pins. ``0791662`` keeps clock nets out of that set. The other violations sit mostly in two clusters near
+x 220 to 280 um, y 20 to 60 um, and their cause has not been read. The figures after routing the repair are therefore not
+known.
+
+Sign-off on the base database
+-----------------------------
+
+``signoff run signoff/gju.toml --out build/signoff/gju8 -j 8 --record`` started at 11:47 UTC on the base database.
+The session ended before it did, so it wrote no verdict and no record, and ``runs/signoff.csv`` is unchanged. These
+checks had reported when it stopped, at about 48 min:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Result
+     - Checks
+   * - pass
+     - lock, design, bench (16 of 16), coverage, mutants, gatesim (24 of 24), size, structure, equiv, rtl, crossings,
+       placement, macros, grid, power, parasitics, corners, drc (3 of 3), lvs (7 of 7), exceptions, constrained (26
+       of 26), sdc (30 of 30), ir
+   * - not applicable
+     - antenna (the kit has no antenna rules), frozen, rebuilt
+   * - fail, listed as pending
+     - slack: setup -32.7 ps at SS in func and mbist (lane 1's ``first_segment_select[1]`` into the head array),
+       hold -9.3 ps at FF in every mode (``out_row[39]`` into ``port_wdata[39]/SI``) and -9.3 ps at SS in shift (the
+       acknowledge into its synchronizer); electrical: 19 pins over 320 ps at SS, worst 334.4 ps on a row-store
+       ``SI``; clocks: 63 clock pins over 60 ps at TT, worst 76.9 ps (``u_level_b.u_buffer.g_slot[7].data[42]``),
+       and port skew 53.9 ps against 50 ps in func and mbist at SS (``u_input.skid_rows[61]``)
+   * - not reported
+     - routing, goals, levels, faults, record

@@ -7,7 +7,15 @@ single-port run-store SRAMs, two 1R1W staging SRAMs, memory BIST and 16 scan cha
 
 ![Routed block, seventh run](runs/gju_final.png)
 
-The block is **not signed off**. The seventh run (`runs/route-seventh.rst`) took it from synthesis through global
+The block is **not signed off**. The eighth run (`runs/route-eighth.rst`), from synthesis at one set of committed
+inputs, is the first whose router finished without a violation (7 iterations, 41 min). Sign-off on its base database
+was cut off when the session ended: 23 checks had passed, the DRC deck and LVS among them, and setup (-32.7 ps), hold
+(-9.3 ps), slew (19 pins), clock slew (63 pins) and port skew (53.9 ps) were open, while routing, goals and the record
+had not reported, so the run has no verdict and the table below still comes from the seventh run. The ECO stage
+(`make eco`) repaired that database to +0.49 ps of setup against sign-off's parasitics, but its routing stopped at 397
+violations. `make signoff` now judges the ECO stage's database.
+
+The seventh run (`runs/route-seventh.rst`) took it from synthesis through global
 routing without overflow and detailed routing down to 8 router violations in 46 minutes, then fill and GDS. One
 `signoff run signoff/gju.toml` on that database, at commit `e381470`, ended **SIGNOFF FAIL**. Every function and
 logic check passed, and so did placement, grid, power, IR drop, the kit's DRC deck (no violation beyond the markers
