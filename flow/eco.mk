@@ -13,8 +13,11 @@ ORFS_ECO = $(ORFS_DRT) FLOW_VARIANT=eco
 
 .PHONY: eco
 
+# The GDS is order-only: the flow's finishing step merges it again on every
+# call, which left the base database unchanged but made this extraction, and
+# with it the whole ECO stage, run again.
 $(ECO_SPEF_OUT)/parasitics/SS.spef $(ECO_SPEF_OUT)/parasitics/FF.spef &: \
-  $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
+  $(FLOW_RESULTS)/6_final.odb | $(FLOW_RESULTS)/6_final.gds
 	signoff run signoff/gju.toml --only parasitics --out $(ECO_SPEF_OUT) -j 8
 	@for spef in $(ECO_SPEF_OUT)/parasitics/SS.spef $(ECO_SPEF_OUT)/parasitics/FF.spef; do \
 	  [ -s $$spef ] || { echo "ECO: sign-off wrote no $$spef"; exit 1; }; \

@@ -107,6 +107,9 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -v
 # design worse than sizing alone.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence sizeup,swap,vt_swap -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# The repair's own figures: sign-off's parasitics on untouched nets, global
+# route estimates on the changed ones.
+report_figures repaired
 
 # LEGALIZATION
 # Every cell that the repair left alone is locked, so that only new and
@@ -172,42 +175,34 @@ close $report
 global_route -end_incremental -allow_congestion
 
 # DETAILED ROUTING
-# The router can stop with DRT-1231 on a pin next to a moved cell whose own
-# net was not touched. That pin's nets lose their wiring as well, and the
-# router starts again.
-set_thread_count $::env(NUM_CORES)
-set route_attempts 2
-for { set attempt 1 } { 1 } { incr attempt } {
-  set failed [catch {
-    tee -variable route_log [list detailed_route -output_drc $reports/eco_drc.rpt \
-      -output_maze $results/eco_maze.log -verbose 1]
-  } message]
-  if { !$failed } {
-    break
+# Every signal and clock net loses its wiring and the router starts afresh from
+# the guides: those of the global routing for untouched nets, kept in the
+# database, and the incremental router's for the rest. On the eighth run's
+# database, routing only the touched nets first stopped with DRT-1231 on an
+# untouched row-store flop (lane 1, g_slot[3].row[50]/D), and the retry in the
+# same session stayed at 397 violations for 56 iterations, most of them on
+# M2 around the high-fanout select nets that had lost their wiring
+# (runs/route-eighth.rst). The base database's own route from its guides ended
+# clean in seven iterations.
+set unwired_all 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
   }
-  set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if { $blocked eq "" || $attempt == $route_attempts } {
-    error $message
-  }
-  foreach {line pin} $blocked {
-    set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
-    if { $inst eq "NULL" } {
-      error $message
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net eq "NULL" || [$net isSpecial] } {
-        continue
-      }
-      set wire [$net getWire]
-      if { $wire ne "NULL" } {
-        odb::dbWire_destroy $wire
-      }
-      puts "ECO: rerouting [$net getName] for $pin"
-    }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr unwired_all
   }
 }
-unset route_log
+set report [open $eco_report a]
+puts $report "Routing: all $unwired_all wired nets lose their wiring and are routed again from their guides"
+close $report
+set_thread_count $::env(NUM_CORES)
+# As in the flow's routing step, the router stops after
+# DETAILED_ROUTE_END_ITERATION iterations; the base route needed seven.
+detailed_route -output_drc $reports/eco_drc.rpt -output_maze $results/eco_maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 check_antennas -report_file $reports/eco_antennas.log
 if { ![design_is_routed] } {
   error "ECO: the design has unrouted nets"
