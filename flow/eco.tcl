@@ -106,7 +106,14 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -v
 # for its trees on a routed database (RSZ-0075 on every driver) and left the
 # design worse than sizing alone.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence sizeup,swap,vt_swap -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Hold is repaired to ECO_HOLD_MARGIN, 10 ps unless set. Routing every net
+# again moves hold: on the eighth run a repair to +5.0 ps at FF came out at
+# -0.43 ps after routing, on 3 endpoints.
+set hold_margin 10
+if { [info exists ::env(ECO_HOLD_MARGIN)] } {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
 # The repair's own figures: sign-off's parasitics on untouched nets, global
 # route estimates on the changed ones.
 report_figures repaired

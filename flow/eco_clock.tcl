@@ -77,12 +77,182 @@ puts $report "Clock: [dict size $slow_leaves] leaf nets with a clock pin over $c
 close $report
 
 
+# CLOCK DELAYS
+# Two kinds of register get their clock pin behind a short chain of buffers,
+# fed from their own leaf and placed among them:
+# - registers whose setup fails at the slow corner. On the eighth run the
+#   worst of them, lane 1's list_held[12], is clocked 50 ps after the register
+#   that launches into it (421.2 ps against 370.8 ps at SS), and sizing on the
+#   routed database did not move it (runs/route-eighth.rst);
+# - registers on port paths of clk whose clock comes more than ECO_PORT_EARLY
+#   before the mean of those registers, since sign-off holds them within 50 ps
+#   of the mean.
+# A register is delayed only as far as the setup slack of the paths it
+# launches allows, less ECO_SKEW_MARGIN. Hold at its inputs gets worse by the
+# same amount, and the repair session repairs it.
+set skew_margin 8.0
+set port_early 40.0
+foreach {variable name} {ECO_SKEW_MARGIN skew_margin ECO_PORT_EARLY port_early} {
+  if { [info exists ::env($variable)] } {
+    set $name $::env($variable)
+  }
+}
+proc gju_eco_pin_slack { inst pins property } {
+  set worst 1e9
+  foreach name $pins {
+    set iterm [$inst findITerm $name]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set slack [get_property [get_pins "[$inst getName]/$name"] $property]
+    if { $slack ne "" && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc gju_eco_clock_arrival { inst } {
+  return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+}
+# Wanted delay by register.
+set wanted {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max 0] {
+  set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+  if { $iterm eq "NULL" || $iterm eq "" } {
+    continue
+  }
+  set inst [$iterm getInst]
+  if { [$inst findITerm CLK] eq "NULL" } {
+    continue
+  }
+  dict set wanted [$inst getName] [expr { $skew_margin - [get_property $path slack] }]
+}
+set setup_wanted [dict size $wanted]
+# Port registers of clk: the endpoints of paths from its data inputs and the
+# startpoints of paths to its outputs, leaving out inputs with paths to more
+# than 64 registers (reset, scan and test controls).
+set port_regs {}
+proc gju_eco_add_register { pin } {
+  set iterm [sta::sta_to_db_pin $pin]
+  if { $iterm ne "NULL" && $iterm ne "" && [[$iterm getInst] findITerm CLK] ne "NULL" } {
+    dict set ::port_regs [[$iterm getInst] getName] 1
+  }
+}
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if { [string match apb_* $name] || $name in {clk pclk} } {
+    continue
+  }
+  set paths [find_timing_paths -from $port -path_delay max -scenes slow -group_path_count 65 -endpoint_path_count 1]
+  if { [llength $paths] > 64 } {
+    continue
+  }
+  foreach path $paths {
+    gju_eco_add_register [get_property $path endpoint]
+  }
+}
+foreach port [get_ports -filter "direction == output"] {
+  if { [string match apb_* [get_full_name $port]] } {
+    continue
+  }
+  foreach path [find_timing_paths -to $port -path_delay max -scenes slow -group_path_count 65 -endpoint_path_count 65] {
+    gju_eco_add_register [get_property $path startpoint]
+  }
+}
+set sum 0.0
+foreach name [dict keys $port_regs] {
+  set sum [expr { $sum + [gju_eco_clock_arrival [$block findInst $name]] }]
+}
+set port_mean [expr { [dict size $port_regs] ? $sum / [dict size $port_regs] : 0.0 }]
+set port_wanted 0
+foreach name [dict keys $port_regs] {
+  set early [expr { $port_mean - [gju_eco_clock_arrival [$block findInst $name]] }]
+  if { $early > $port_early } {
+    set delay [expr { $early - $port_early + $skew_margin }]
+    if { ![dict exists $wanted $name] || [dict get $wanted $name] < $delay } {
+      dict set wanted $name $delay
+    }
+    incr port_wanted
+  }
+}
+# Allowed delay, and the groups by leaf net.
+set groups {}
+set refused 0
+dict for {name delay} $wanted {
+  set inst [$block findInst $name]
+  set out_slack [gju_eco_pin_slack $inst {Q QN} slack_max]
+  # Clock gates and other cells without a register output keep their clock.
+  if { $out_slack > 1e8 } {
+    puts "ECO: $name has no register output and keeps its clock"
+    incr refused
+    continue
+  }
+  set allowed [expr { $out_slack - $skew_margin }]
+  set delay [expr { min($delay, $allowed) }]
+  if { $delay < 5.0 } {
+    puts [format "ECO: %s keeps its clock (%.1f ps allowed)" $name $allowed]
+    incr refused
+    continue
+  }
+  set leaf [[$inst findITerm CLK] getNet]
+  dict lappend groups [$leaf getName] [list $inst $delay $allowed]
+}
+set stage_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set skew_cells {}
+set skew_report {}
+dict for {leaf members} $groups {
+  set target [tcl::mathfunc::max {*}[lmap member $members { lindex $member 1 }]]
+  set limit [tcl::mathfunc::min {*}[lmap member $members { lindex $member 2 }]]
+  set target [expr { min($target, $limit) }]
+  set insts [lmap member $members { lindex $member 0 }]
+  set x [expr { round([tcl::mathop::+ {*}[lmap inst $insts { lindex [$inst getLocation] 0 }]] / double([llength $insts])) }]
+  set y [expr { round([tcl::mathop::+ {*}[lmap inst $insts { lindex [$inst getLocation] 1 }]] / double([llength $insts])) }]
+  set before [gju_eco_clock_arrival [lindex $insts 0]]
+  set net [$block findNet $leaf]
+  set stages 0
+  set gain 0.0
+  while { $stages < 4 } {
+    set stage [odb::dbInst_create $block $stage_master "clkdly_eco_[llength $skew_cells]"]
+    set output [odb::dbNet_create $block "[$stage getName]_out"]
+    $output setSigType CLOCK
+    [$stage findITerm A] connect $net
+    [$stage findITerm Y] connect $output
+    foreach inst $insts {
+      set clock_pin [$inst findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $output
+    }
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
+    lappend skew_cells [$stage getName]
+    set net $output
+    incr stages
+    set gain [expr { [gju_eco_clock_arrival [lindex $insts 0]] - $before }]
+    # A further stage would take the group past its limit.
+    if { $gain >= $target || $gain + $gain / $stages > $limit } {
+      break
+    }
+  }
+  lappend skew_report [format "%s: %d registers, %d stages, %.1f ps wanted, %.1f ps allowed, %.1f ps added" \
+    $leaf [llength $insts] $stages $target $limit $gain]
+}
+set report [open $eco_report a]
+puts $report "Clock delays: $setup_wanted registers failing setup, $port_wanted port registers more than $port_early ps\
+  before the port mean of [format %.1f $port_mean] ps ([dict size $port_regs] registers), $refused kept their clock,\
+  [dict size $groups] leaves with [llength $skew_cells] delay buffers"
+foreach line $skew_report {
+  puts $report "  $line"
+}
+close $report
+
 # LEGALIZATION
 # Only the new and moved buffers move, each with one free site on either side.
 set moved {}
 dict for {buffer twin} $clock_moved {
   lappend moved $buffer $twin
 }
+lappend moved {*}$skew_cells
 set locked {}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] ne "PLACED" } {
