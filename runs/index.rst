@@ -353,3 +353,12 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      - 0 (router), 397 left by the ECO stage's routing
      -
      - ``route-eighth.rst``
+   * - Eighth run, ECO stage with every net routed again (``09ce988``)
+     - ECO, fill, GDS; sign-off (SIGNOFF FAIL, recorded)
+     - -32.7 (sign-off, SS, 10 endpoints)
+     - -0.116 (sign-off)
+     - -0.43 at FF (sign-off, 3 endpoints)
+     - 0
+     - 0 (router, sign-off routing, deck)
+     - 23,399.6 cells (sign-off)
+     - ``route-eighth.rst``

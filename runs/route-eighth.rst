@@ -153,3 +153,66 @@ checks had reported when it stopped, at about 48 min:
        and port skew 53.9 ps against 50 ps in func and mbist at SS (``u_input.skid_rows[61]``)
    * - not reported
      - routing, goals, levels, faults, record
+
+ECO stage, second run: every net routed again
+---------------------------------------------
+
+``09ce988`` changed the stage's routing: after the repair every signal and clock net loses its wiring and the router
+starts from the guides, those of global routing for untouched nets and the incremental router's for the rest, as
+the base route did. The clock session and the repair gave the same figures as in the first run (same database, same
+SPEF, same scripts up to the routing). ``make build/flow/results/asap7/gju/eco/6_final.gds`` started at 13:08 UTC.
+The router took 37 min 54 s at 14 threads (7.7 CPU-hours, peak 47.8 GB) over 137,219 nets::
+
+    [INFO DRT-0199]   Number of violations = 48932.
+    [INFO DRT-0199]   Number of violations = 6196.
+    [INFO DRT-0199]   Number of violations = 4151.
+    [INFO DRT-0199]   Number of violations = 103.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The stage's own figures after routing, with OpenROAD's extraction of the new routing (``eco.rpt``)::
+
+    repaired slow  setup WNS       0.5 ps  failing endpoints      0
+    repaired fast  hold  WNS       5.0 ps  failing endpoints      0
+    after  slow  setup WNS     -32.7 ps  failing endpoints     10
+    after  slow  hold  WNS       6.4 ps  failing endpoints      0
+    after  slow  slew violators      0  capacitance violators      0
+    after  fast  hold  WNS      -0.4 ps  failing endpoints      3
+
+The repair's setup figure was not real. Its first move took ``list_held[12]`` from -32.7 to -24.9 ps, and the routed
+result puts the same path back at -32.7 ps, so what the repair gained on that path came from timing the changed nets
+by their global routes, which read faster on this block than the routed nets do (on ``gcd`` they read slower,
+``runs/eco-probe.rst``). The path itself is slow mostly by the clock: the capturing ``list_held[12]`` is clocked at
+370.8 ps and the launching ``first_segment_select[1]`` at 421.2 ps at SS, 50 ps apart, with 22 ps of the difference
+given back as reconvergence credit. The ``list_held`` registers share their leaves with other registers, and every
+path that the 66 of them launch has at least 29.6 ps of setup slack at SS (OpenROAD's extraction of this database).
+
+Sign-off on the ECO database
+----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran at ``09ce988`` from 14:17 UTC; the sign-off command took 58 min and
+wrote its figures to ``runs/signoff.csv``. Verdict: **SIGNOFF FAIL**, 25 checks passed, routing among them (the
+router's checker afresh, opens, shorts), drc (3 of 3), lvs (7 of 7), ir, goals and every function and logic check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Result
+     - Items
+   * - fail
+     - electrical and clocks: the pending rows for slew and clock slew match nothing any more (no pin over either
+       limit), and sign-off fails a pending row that nothing fails under; clocks: port skew 53.1 ps against 50 ps at
+       SS in func and mbist, ``u_input.skid_rows[61]`` clocked at 354.4 ps against the port registers' mean of
+       407.5 ps
+   * - open (pending)
+     - setup -32.7 ps at SS in func and mbist, 10 of 63,481 endpoints, 115.6 ps in all (``list_held[12]``); hold
+       -0.43 ps at FF in every mode, 3 endpoints, 0.72 ps in all (``out_rows[191]`` into
+       ``u_dim_input.stage_wdata[124]/SI``)
+   * - not applicable
+     - antenna, frozen, rebuilt, levels, faults, record
+
+The same make run then passed ``make check-targets`` (TARGETS PASS: utilization 52.22% at floorplan and 55.53% after
+routing, SLVT 14.78% of 140,102 cells, 16 chains of 1,933 to 1,934 flops, latency 8 cycles, BIST 2,565 cycles),
+``make scan-shift`` (16 chains), ``make bist-netlist`` (19 cases), ``make xcheck`` and ``make bist-rtl`` (19 cases),
+all on the ECO database. Its last step, ``make views``, found the ECO stage out of date against the scripts of the
+third run below and started it.
