@@ -172,7 +172,9 @@ detailed routing or sign-off.
        counterexample in 34 frames. Both ran outside the repository. Equivalence with the frozen RTL is not proven. The
        head array's entries are still the fifth run's worst endpoints at placement (-96.5 ps, with row 25 in the same
        run). On the seventh run's routed database sign-off puts the worst path in lane 1's head array again, from
-       ``first_segment_select`` into ``list_held``, at -34.5 ps on 76 endpoints (``runs/route-seventh.rst``).
+       ``first_segment_select`` into ``list_held``, at -34.5 ps on 76 endpoints (``runs/route-seventh.rst``). On the eighth run's ECO database (sign-off at ``09ce988``, recorded) it is
+       -32.7 ps on 10 endpoints, mostly from 50 ps of clock skew between launch and capture (``runs/route-eighth.rst``);
+       row 34 carries the fix.
    * - 22
      - The functional and MBIST constraints gave ``scan_in`` and ``scan_out`` no delays, so the whole run's constrained
        check failed on them.
@@ -182,7 +184,8 @@ detailed routing or sign-off.
        check. The chains are not stitched at that stage, so the early check does not judge the scan ports' delays.
        The seventh run's sign-off passed the constrained check's port items in every mode. Its crossing item failed
        on the scan input into ``pclk`` (row 31), and its SDC check found no port entry for these budgets, which
-       ``signoff/gju.toml`` states since ``806d67d``.
+       ``signoff/gju.toml`` states since ``806d67d``. On the eighth run's ECO database (sign-off at ``09ce988``, recorded) the constrained check (26 of 26) and the SDC check (30
+       of 30) passed.
    * - 23
      - The chains are stitched after the flow has buffered the ports, so every ``scan_in`` reached its first scan flop
        with no input buffer (electrical check, the whole run).
@@ -201,7 +204,9 @@ detailed routing or sign-off.
      - The fifth run's clock tree stage added 17 stages, 487.7 ps against 473.8 ps at SS by the stage's own figures.
        Means at SS were not enough (``doc/constraints.rst``). Since the seventh run the flow also repairs hold between
        the two clocks (``flow/gju.sdc``), and that run's sign-off read shift-mode hold at -29.3 ps at SS on 20
-       endpoints, against -313 ps in the whole run (``runs/route-seventh.rst``).
+       endpoints, against -313 ps in the whole run (``runs/route-seventh.rst``). On the eighth run's ECO database (sign-off at ``09ce988``, recorded) shift-mode hold is
+       +6.4 ps at SS and +8.8 ps at TT; at FF the only miss in any mode is -0.43 ps on 3 endpoints outside the
+       handshake.
    * - 25
      - The first pass of detailed routing left 64,348 rule violations and 10,768 shorts in the whole run. 54% of
        the router's markers lay in five rows of tiles just south of the level-A macros, packed to 63 to 67% of their
@@ -214,7 +219,9 @@ detailed routing or sign-off.
        On the old placement the layer setting cut the first pass's violations at its 30% mark by 9.5% in a probe
        (``runs/route-fourth.rst``). On the seventh run the router's first pass left 48,599 violations and its
        sixteenth iteration 8 (row 29). Sign-off found no DRC deck violation beyond stock markers, LVS passed, and 20
-       pins stayed over the slew limit at SS (``runs/route-seventh.rst``).
+       pins stayed over the slew limit at SS (``runs/route-seventh.rst``). On the eighth run the router's first call ended
+       with 0 violations in its seventh iteration, and on its ECO database, routed again in full, sign-off's routing,
+       DRC deck and LVS passed with no pin over the slew limit (``runs/route-eighth.rst``).
    * - 26
      - The floorplan script sized the core from the current netlist at 52% utilization, so any netlist change after the
        freeze, such as row 21, could draw an outline other than the frozen one.
@@ -223,7 +230,8 @@ detailed routing or sign-off.
        the current netlist in it. The locked limits hold the die area to 64,950 to 66,300 um2 (``499bcd0``).
      - The floorplan stage at ``499bcd0`` reported 52.2% with the netlist of row 21, as the commit records. On the
        seventh run's database sign-off's goals passed with a die area of 65,621.7 um2, and ``make check-targets``
-       passed its outline rows (52.22% at floorplan, 55.47% after routing).
+       passed its outline rows (52.22% at floorplan, 55.47% after routing). On the eighth run's ECO database (sign-off at ``09ce988``, recorded) goals passed again, and
+       ``make check-targets`` read 52.22% and 55.53%.
    * - 27
      - With M5 straps 4.32 um apart, every rail carried a stacked via from M2 to M5, with pads on M3 and M4, every
        4.32 um. The first routing pass left its shorts and V3 cut-spacing faults on those layers.
@@ -235,7 +243,8 @@ detailed routing or sign-off.
        on the new (vectorless, TT, 76 mW). That puts the sign-off figure near 11.7 mV (1.67%), an estimate. Grid vias
        on ``VDD`` fell from 75,542 to 29,198, and a global-route probe of the same placement found 3.6% more capacity
        on M3 and 1.6% more on M4, as the commit records. On the seventh run's routed database sign-off's grid check
-       passed and its IR check read 1.35% (9.47 mV at 134.1 mW), an estimate.
+       passed and its IR check read 1.35% (9.47 mV at 134.1 mW), an estimate. On the eighth run's ECO database (sign-off at ``09ce988``, recorded) the grid check passed
+       and the IR check read 1.65% (11.5 mV at 134.2 mW), an estimate.
    * - 28
      - The last flops of chains 13 to 15 sit far from their ``scan_out`` ports, and the output buffer stood at the last
        flop. In the fifth run the wire after ``scan_out_buffer_15`` took 506 ps with 1,526 ps of slew, and
@@ -249,7 +258,8 @@ detailed routing or sign-off.
      - The stitch on the placement of ``8af5fae`` leaves at least 158 ps on every ``scan_in`` and ``scan_out`` path
        with ideal clocks (``doc/floorplan.rst``). On the seventh run's routed database every scan port meets setup in
        sign-off, and hold misses by up to 21.2 ps at FF from ``scan_in[5]`` and ``scan_in[4]`` into their first
-       flops.
+       flops. On the eighth run's ECO database (sign-off at ``09ce988``, recorded) no scan port misses setup or hold; the slack check's only misses are row 21's setup and
+       three hold endpoints at FF inside the block.
    * - 29
      - The two rows of run-store macros abutted. Level A's ``rd_out[0]`` pin lies 0.048 um above the macro's lower
        edge, so its wire came 0.048 um from the level-B macro's M4 blockage, where M4 keeps 0.072 um from wide metal.
@@ -257,15 +267,17 @@ detailed routing or sign-off.
      - Level B sits one M4 track (0.048 um) below level A (``513fe50``).
      - The seventh run's router ended with exactly those 8 spacings, one at each level-A macro, from its fourth
        iteration to its fifteenth, and sign-off's routing check found the same 8 (``runs/route-seventh.rst``). A rerun
-       with the gap reached global routing without overflow. It has not been routed in detail.
+       with the gap reached global routing without overflow. The eighth run, with the gap, routed with 0 violations, and
+       sign-off's routing check passed on its ECO database (``runs/route-eighth.rst``).
    * - 30
      - In the functional and MBIST modes the scan ports carry budgets, so each chain's first and last flop is a port
        register. Chain 5 started on a flop behind a slot's clock gate, 76 ps after the mean clock arrival at SS.
      - minor
      - The stitch trades the nearest ungated flop of the same unit size into each chain end (``596cfef``).
      - On the placement of the current floorplan no chain end is gated, against 15 of 16 chains before, with at least
-       155.3 ps of setup slack on every scan port (ideal clocks, ``doc/floorplan.rst``). The arrivals after a tree and
-       sign-off's port skew check have not run on it.
+       155.3 ps of setup slack on every scan port (ideal clocks, ``doc/floorplan.rst``). On the eighth run's ECO database (sign-off at ``09ce988``, recorded) the port skew
+       check no longer names a chain end; it fails at 53.1 ps on ``u_input.skid_rows[61]``, an input register clocked
+       early by the tree (row 34).
    * - 31
      - Chain 3 starts on a ``pclk`` register. Under the crossing bound the path from ``scan_in[3]`` was timed from the
        core clock's mean arrival against a capture without latency, and the flow's setup repair after global routing
@@ -275,7 +287,8 @@ detailed routing or sign-off.
        (``806d67d``, ``doc/constraints.rst``). A setup-only false path served first, and sign-off's crossing check
        failed it as unbounded.
      - With the false path the seventh run's global routing repaired functional paths to -31.6 ps. The bound leaves
-       408 ps on the seventh run's routed database at SS (placement estimates). Sign-off has not run with it.
+       408 ps on the seventh run's routed database at SS (placement estimates). On the eighth run's ECO database (sign-off at ``09ce988``, recorded) the crossings check
+       (8 of 8) and the constrained check passed.
    * - 32
      - The tree builder put a double-spacing rule on the root net of every clock tree, the 516 gated clocks of the row
        stores and level-B slots included, and the sixth run's global routing failed in a row store's slot-clock
@@ -285,3 +298,21 @@ detailed routing or sign-off.
      - On the sixth run's tree database the route's demand fell by 5%, hold buffers after global routing from 2,096 to
        358, and the incremental routes ended without overflow. The seventh run routed in detail with no violation in
        the row stores (``runs/route-seventh.rst``).
+   * - 33
+     - Leaf nets of the level-B buffer slots carried up to 130 ps of clock slew after the tree, and 63 clock pins
+       stayed over the 60 ps limit at TT on the eighth run's routed database.
+     - minor
+     - The ECO stage's clock session splits every leaf with a register clock pin over 55 ps at SS across its longer
+       side, with a twin of its buffer (``flow/eco_clock.tcl``, ``ab80ad2``).
+     - On the eighth run it split 18 level-B slot leaves, and on the ECO database sign-off found no clock pin over
+       the limit, the worst at 54.6 ps (``runs/route-eighth.rst``).
+   * - 34
+     - On the eighth run's ECO database the worst setup path's capture register, ``list_held[12]`` of lane 1, is
+       clocked 50 ps after its launch register, and an input register 53.1 ps before the port registers' mean.
+       Sizing on the routed database gained nothing on that path once the changed nets were routed.
+     - serious
+     - The ECO stage's clock session puts up to four ``BUFx2`` stages between such a register and its leaf, as far
+       as the setup slack of the paths it launches allows less 8 ps, and hold is then repaired to 10 ps
+       (``779b2d8``). The RTL change of the head array that the review asked for is not made.
+     - On the base database the session found 90 failing registers and one early port register and placed 39 stages
+       on 34 leaves. The routed result has no sign-off run yet.

@@ -5,47 +5,40 @@ probe rows into runs of 1,024 rows, joins each run against a sorted dimension ta
 minimum and maximum of the probe values for every matched key. It is one flat ASAP7 block at 1.0 GHz with 16
 single-port run-store SRAMs, two 1R1W staging SRAMs, memory BIST and 16 scan chains, built with two sort lanes.
 
-![Routed block, seventh run](runs/gju_final.png)
+![Routed block, ECO database of the eighth run](runs/gju_final.png)
 
-The block is **not signed off**. The eighth run (`runs/route-eighth.rst`), from synthesis at one set of committed
-inputs, is the first whose router finished without a violation (7 iterations, 41 min). Sign-off on its base database
-was cut off when the session ended: 23 checks had passed, the DRC deck and LVS among them, and setup (-32.7 ps), hold
-(-9.3 ps), slew (19 pins), clock slew (63 pins) and port skew (53.9 ps) were open, while routing, goals and the record
-had not reported, so the run has no verdict and the table below still comes from the seventh run. The ECO stage
-(`make eco`) repaired that database to +0.49 ps of setup against sign-off's parasitics, but its routing stopped at 397
-violations. `make signoff` now judges the ECO stage's database.
-
-The seventh run (`runs/route-seventh.rst`) took it from synthesis through global
-routing without overflow and detailed routing down to 8 router violations in 46 minutes, then fill and GDS. One
-`signoff run signoff/gju.toml` on that database, at commit `e381470`, ended **SIGNOFF FAIL**. Every function and
-logic check passed, and so did placement, grid, power, IR drop, the kit's DRC deck (no violation beyond the markers
-that stock blocks raise) and LVS. Still open: the router's 8 M4 spacings, all from the abutted macro rows; setup,
-34.5 ps short at SS on 76 endpoints; hold, up to 29.3 ps short; slew on 20 pins; clock slew on 56 clock pins; and
-the port skew of one scan chain's first flop. Each has a fix committed since (floorplan gap, scan chain ends) or a
-stage that has not yet run on the block (the ECO stage, `flow/eco.tcl`). The database is not the one `make` rebuilds
-at any one commit, because its routing bounds were stopped by hand and the floorplan changed after it was routed, so
-this run was not recorded (`runs/signoff.csv` still holds the whole run at `8b9eb9e`).
+The block is **not signed off**. The last recorded sign-off run, `make signoff SIGNOFF_FLAGS=--record` at commit
+`09ce988` on the ECO database of the eighth run (`runs/route-eighth.rst`), ended **SIGNOFF FAIL** with 25 checks
+passed: routing (the router's checker afresh, no open or short), the kit's DRC deck, LVS, IR drop, goals and every
+function and logic check. It failed on three timing items: setup 32.7 ps short at SS on 10 endpoints, hold 0.43 ps
+short at FF on 3 endpoints, and port skew 53.1 ps against 50 ps; its other two failures were the pending rows for
+slew and clock slew, which that database had closed and which are now removed. The project's own checks
+(`make check-targets`, `scan-shift`, `bist-netlist`, `xcheck`, `bist-rtl`) passed on the same database in the same
+run. The ECO stage has since gained clock delays for the failing setup registers and the early port register, and a
+10 ps hold margin (`779b2d8`); its database has no recorded sign-off yet (see Status).
 
 ## Targets and results
 
-Figures marked "the seventh run" come from that sign-off run, at commit `e381470`, on the seventh run's database
-(flow at `d4027bb` to global routing and `84bcc04` for detailed routing). `make check-targets`, `make latency` and
-`make scan-shift` ran on the same database at commit `596cfef`.
+Figures come from that sign-off run at commit `09ce988` (`runs/signoff.csv`, `runs/route-eighth.rst`), and from
+`make check-targets`, `make latency` and `make scan-shift` in the same `make signoff` run, all on the ECO database
+(flow inputs at `7885941` up to routing, ECO stage at `09ce988`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, SS, 5% OCV, 30 ps uncertainty | 1.0 ns | WNS -34.5 ps, 76 of 63,480 endpoints, -0.504 ns in all, extracted; not met | the seventh run (slack) |
-| Hold, 8 ps uncertainty | 0 ps at SS, TT and FF | -21.2 ps at FF in every mode (16 endpoints), -29.3 ps at SS in shift (20), -7.0 ps at TT (4); not met | the seventh run (slack) |
-| Throughput, cycles per run times lanes | at most 1,024 | 511.94 x 2 = 1,023.9 | the seventh run (bench) |
+| Core clock, SS, 5% OCV, 30 ps uncertainty | 1.0 ns | WNS -32.7 ps, 10 of 63,481 endpoints, -0.116 ns in all, extracted; not met | sign-off (slack) |
+| Hold, 8 ps uncertainty | 0 ps at SS, TT and FF | -0.43 ps at FF in every mode (3 endpoints); +12.5 ps at SS and +8.8 ps at TT in func, +6.4 ps at SS in shift; not met | sign-off (slack) |
+| Port skew, registers on port paths | within 50 ps of their mean | 53.1 ps (`u_input.skid_rows[61]`); not met | sign-off (clocks) |
+| Slew and clock slew | Liberty limits; clock pins 60 ps at TT | no pin over either limit; worst clock pin 54.6 ps | sign-off (electrical, clocks) |
+| Throughput, cycles per run times lanes | at most 1,024 | 511.94 x 2 = 1,023.9 | sign-off (bench) |
 | Latency, level-B read address to result port | at most 10 cycles | 8 cycles less waits | `make latency` |
-| Outline | 3:2, long side south, 52% | die 313.2 x 209.52 um, core 308.88 x 205.2 um; 52.2% at floorplan, 55.5% after routing | `make check-targets` |
-| SLVT share | at most 25% of cells | 14.80% (20,654 of 139,589 cells) | `make check-targets` |
-| MBIST, March C- on 18 macros | within 20,000 cycles, fail per macro over APB | 2,565 cycles; each of the 18 macros faulted in turn is flagged by its own index only, on the RTL and on the synthesized netlist (`runs/bist-macros.rst`) | the seventh run (bench); `make bist-rtl`, `make bist-netlist` |
-| Scan | 16 chains within two flops | 16 chains of 1,933 to 1,934 flops | `make check-targets`; `make scan-shift` |
-| Coverage | lines and branches at least 90% | lines 100.0%, branches 99.8% | the seventh run (coverage) |
-| Static IR drop | at most 2.5% per rail | 1.35% (9.47 mV) at 134.1 mW on the bench workload; an estimate, since the SRAMs' power is what their typical-only Liberty states | the seventh run (ir, power) |
-| Signal layers | M2 to M7 | M2 to M7; 8 router violations (M4 spacing at the macro rows), 0 deck violations | the seventh run (routing, drc); `make check-targets` |
-| Cells | planned at the measured size (`doc/spec.rst`); the requirements estimated about 48,000 placed | 126,321 after synthesis, 139,589 placed after routing | the seventh run (size, placement) |
+| Outline | 3:2, long side south, 52% | die 313.2 x 209.52 um, core 308.88 x 205.2 um; 52.22% at floorplan, 55.53% after routing | `make check-targets` |
+| SLVT share | at most 25% of cells | 14.78% (20,714 of 140,102 cells) | `make check-targets` |
+| MBIST, March C- on 18 macros | within 20,000 cycles, fail per macro over APB | 2,565 cycles; each of the 18 macros faulted in turn is flagged by its own index only, on the RTL and on the routed netlist | sign-off (bench); `make bist-rtl`, `make bist-netlist` |
+| Scan | 16 chains within two flops | 16 chains of 1,933 to 1,934 flops, every one shifted on the routed netlist | `make check-targets`; `make scan-shift` |
+| Coverage | lines and branches at least 90% | lines 100.0%, branches 99.8% | sign-off (coverage) |
+| Static IR drop | at most 2.5% per rail | 1.65% (11.5 mV) at 134.2 mW on the bench workload; an estimate, since the SRAMs' power is what their typical-only Liberty states | sign-off (ir, power) |
+| Signal layers | M2 to M7 | M2 to M7; 0 router violations, 0 deck violations beyond the kit's stock markers | sign-off (routing, drc); `make check-targets` |
+| Cells | planned at the measured size (`doc/spec.rst`); the requirements estimated about 48,000 placed | 126,321 after synthesis, 140,102 placed after routing | sign-off (size, placement) |
 
 Timing figures with the SRAMs on a path rest on their typical-only Liberty and are estimates.
 
@@ -60,46 +53,42 @@ keeps its segment one-hot for the segment buffer's selects, with the whole run's
 ## Status
 
 Closed: the specification and review table (`doc/`), the reference and cycle models (`model/`), the full RTL at two
-lanes with its unit benches, the top-level testbench (12 runs, all passing), coverage, mutants, constraints for the
-three modes, the flow from synthesis to GDS on the designed floorplan, scan stitching, the clock tree, the power grid
-derived from the drop budget (`doc/floorplan.rst`), and the project's own checks (targets, latency, scan shift, BIST
-fault simulation, four-state reset check). On the seventh run's database sign-off passes the netlist checks
-(equivalence with the synthesized netlist and with the RTL, gate-level simulation, structure, crossings), placement,
-macros, grid, power, IR drop, corners, parasitics, exceptions, the DRC deck and LVS. The kit has no antenna rules,
-so the antenna check does not apply.
+lanes with its unit benches, the top-level testbench, coverage, mutants, constraints for the three modes, the flow
+from synthesis to GDS on the designed floorplan, scan stitching, the clock tree, the power grid derived from the drop
+budget (`doc/floorplan.rst`), the ECO stage on the routed database (`make eco`: clock leaf splits and delays, repair
+against sign-off's parasitics, every net routed again), and the project's own checks (targets, latency, scan shift,
+BIST fault simulation, four-state reset check). On the ECO database sign-off passes routing, the DRC deck, LVS, IR
+drop, slew, clock slew and every netlist and logic check. The kit has no antenna rules, so the antenna check does
+not apply.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- Routing: 8 M4 spacings where level A's `rd_out[0]` pin sits 0.048 um above the level-B macro below it. The
-  floorplan leaves one M4 track between the rows since `513fe50`. A rerun from the floorplan with that gap reached
-  global routing without overflow at -22.1 ps (in `build/`), and has not been routed in detail.
-- Setup (-34.5 ps, 76 endpoints), hold (-29.3 ps), slew (20 pins): the flow repairs with global-route parasitics only.
-  The ECO stage (`make eco`, `flow/eco.tcl`) repairs against sign-off's parasitics at both corners and routes the
-  change. It was tried on the platform's `gcd` (`runs/eco-probe.rst`). On the seventh run's database its repair
-  reached +0.35 ps of setup and +5.0 ps of hold against sign-off's parasitics. Routing the change went from 6,388 to
-  380 violations in two router iterations and then stopped on two pins without access (DRT-1231); the stage was
-  stopped during its retry, so no repaired database exists yet (`runs/route-seventh.rst`).
-- Clock slew: 56 clock pins over 60 ps at TT, worst 80.7 ps, on level-B slots' leaf nets.
-- Port skew: chain 5 started on a flop behind a clock gate, 76 ps after the mean. The stitch ends every chain on an
-  ungated flop since `596cfef`, not yet through a clock tree.
-- Two constraint findings of the seventh run are fixed in the committed files (`806d67d`, `5e6ee8c`): the scan input into the
-  chain that starts on a `pclk` register has its own delay bound, and `signoff/gju.toml` states the scan ports'
-  functional budgets.
+- Setup, 32.7 ps at SS on 10 endpoints, all `list_held` registers of the lane head arrays: the worst is clocked
+  50 ps after the register that launches into it. Sizing on the routed database gained nothing once the changed
+  nets were routed (`runs/route-eighth.rst`). The ECO stage now delays the clocks of the failing registers as far
+  as the paths they launch allow (`779b2d8`); the RTL change that the design review asks for (item 6 of its list)
+  has not been made.
+- Hold, 0.43 ps at FF on 3 endpoints, left when every net was routed again after a repair to +5.0 ps; the stage now
+  repairs to 10 ps.
+- Port skew, 53.1 ps against 50 ps on one input register; the stage now delays port registers clocked more than
+  40 ps before the mean.
 
 No release has been made: release 1.0 waits for a closure run of `make signoff SIGNOFF_FLAGS=--record` from a
 clean clone.
 
 Also open: the clock tree is still the tool's H-tree, not the designed trunk of `flow/clock_tree.tcl`
-(`runs/clock-second.rst`); the band under level B is spread by the placement density alone; the hand-off timing
-models give the latest clock-to-output as the earliest one, up to 219 ps above flat timing at SS (`make views` on the
-seventh run's database), which would hide hold at the top. The block is flat, so flat timing across a hierarchy does
-not apply.
+(`runs/clock-second.rst`), and the SRAM clock pins lag their registers by up to 49 ps where the plan wants a lead
+(`make clock-report`, eighth run); the band under level B is spread by the placement density alone; the hand-off
+views were last built on the seventh run's database. The block is flat, so flat timing across a hierarchy does not
+apply.
 
 Known weaknesses of the checks: three mutants survive, none with a bench test. `make proofs` (outside CI) proves on
 the smallest module that two of them cannot change a result (95 in the beat buffer's idle flag, 14 in the reducer's
 beat maximum while `test_mode` is low). Both proofs start from a state of zeros, and the step from the reducer to
 `res_data` is read from the RTL, not proved. Survivor 4, in the merge tree root's compare, stays a listed miss
-(`runs/survivors.rst`). The DRC deck runs on the windows that sign-off draws, not on the whole die.
+(`runs/survivors.rst`). The DRC deck runs on the windows that sign-off draws (135 of 672), not on the whole die.
+`make -n signoff` runs the sign-off command, because it shares a recipe line with sub-makes. `make views` starts the
+ECO stage when that stage is out of date, instead of failing on a missing database.
 
 ## Building
 
@@ -111,7 +100,7 @@ the stages after it need jemalloc (Debian package `libjemalloc2`), which `flow/o
     make place                   # synthesis, floorplan and placement in build/flow (4 threads)
     make cts grt                 # clock tree (8 threads), global routing with repair (12 threads)
     make route finish            # detailed routing in bounds, fill and GDS (14 threads, alone on the machine)
-    make eco                     # repair against sign-off's parasitics and route the change (variant eco)
+    make eco                     # ECO on the routed database: clock fixes, repair against sign-off's parasitics, routing (variant eco)
     make signoff                 # rebuild what is out of date, signoff run, and the project's own checks
     make signoff SIGNOFF_FLAGS=--record    # the same, writing the run's figures to runs/signoff.csv
     make check-targets scan-shift bist-netlist latency xcheck    # the project's own checks one by one
