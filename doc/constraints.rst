@@ -111,7 +111,8 @@ be set against both directions at both corners, not by a mean at one. That chang
 The chain stays as it is because the flow's hold repair now closes what the means leave. On the eighth run the chain
 came out at 16 stages. Sign-off on that run's base database read shift-mode hold at -9.3 ps at SS, the acknowledge
 into its synchronizer; on its ECO database, after the stage's hold repair against sign-off's parasitics, shift-mode
-hold was +6.4 ps at SS and +8.8 ps at TT, and at FF -0.43 ps on three endpoints, none of them on the handshake
+hold was +6.4 ps at SS and +8.8 ps at TT, and at FF -0.43 ps on three endpoints, the worst a scan input in the
+dimension staging, off the handshake
 (sign-off at ``09ce988``, ``runs/route-eighth.rst``).
 
 Test controls

@@ -205,8 +205,8 @@ detailed routing or sign-off.
        Means at SS were not enough (``doc/constraints.rst``). Since the seventh run the flow also repairs hold between
        the two clocks (``flow/gju.sdc``), and that run's sign-off read shift-mode hold at -29.3 ps at SS on 20
        endpoints, against -313 ps in the whole run (``runs/route-seventh.rst``). On the eighth run's ECO database (sign-off at ``09ce988``, recorded) shift-mode hold is
-       +6.4 ps at SS and +8.8 ps at TT; at FF the only miss in any mode is -0.43 ps on 3 endpoints outside the
-       handshake.
+       +6.4 ps at SS and +8.8 ps at TT; at FF the only miss in any mode is -0.43 ps on 3 endpoints, the worst on
+       a scan input off the handshake.
    * - 25
      - The first pass of detailed routing left 64,348 rule violations and 10,768 shorts in the whole run. 54% of
        the router's markers lay in five rows of tiles just south of the level-A macros, packed to 63 to 67% of their
