@@ -216,3 +216,32 @@ routing, SLVT 14.78% of 140,102 cells, 16 chains of 1,933 to 1,934 flops, latenc
 ``make scan-shift`` (16 chains), ``make bist-netlist`` (19 cases), ``make xcheck`` and ``make bist-rtl`` (19 cases),
 all on the ECO database. Its last step, ``make views``, found the ECO stage out of date against the scripts of the
 third run below and started it.
+
+ECO stage, third run: clock delays and a 10 ps hold margin
+----------------------------------------------------------
+
+``779b2d8`` adds clock delays to the stage's clock session and repairs hold to 10 ps (``flow/eco_clock.tcl``,
+``flow/eco.tcl``). The ``make views`` step of the run above found the stage out of date and ran it on the same base
+database and SPEF from 15:36 UTC. The clock session split the same 18 leaves and then read::
+
+    Clock delays: 90 registers failing setup, 1 port registers more than 40.0 ps before the port mean of
+    413.2 ps (902 registers), 4 kept their clock, 34 leaves with 39 delay buffers
+      clknet_leaf_667_clk_regs: 4 registers, 2 stages, 40.7 ps wanted, 122.4 ps allowed, 41.3 ps added
+
+The four that kept their clock are two clock gates (``u_join.window_gate``, ``u_result.output_gate``) and two
+``first_segment_select`` registers whose own paths fail. The stage measures each stage's delay with the new nets
+unrouted, so the added figures are lower bounds. The repair then started at -16.3 ps of setup on 23 endpoints
+instead of -32.7 ps on 90, added 1,466 cells (174 slew buffers, 659 hold buffers) and resized 7, and reached
+0.0 ps of setup and +10.0 ps of hold at FF by its own figures. The router took 42 min 38 s at 14 threads over
+136,954 nets (49,141, 6,197, 4,180, 130, 7, 0 violations; peak 47.8 GB). After routing, with OpenROAD's extraction::
+
+    after  slow  setup WNS      -9.7 ps  failing endpoints     12
+    after  slow  hold  WNS      10.8 ps  failing endpoints      0
+    after  fast  hold  WNS      -0.1 ps  failing endpoints      1
+
+The same ``make views`` step then built every hand-off view from this database and read each back: LEF with access
+points on all 768 signal pins, the netlist with supplies linked, each SPEF with no driver unannotated, and the
+netlist with each SPEF and SDC in ``sta`` (func at slow: setup -9.7 ps, hold +17.0 ps; mbist at fast: hold
+-0.1 ps). Against flat timing the Liberty models match every input's setup and hold to 0.0 ps and give the latest
+clock-to-output within 14.4 ps at slow, but give it as the earliest too, up to 198.9 ps above flat timing
+(``probe_ready`` at slow), which would hide hold at a top.
