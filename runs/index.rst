@@ -362,3 +362,12 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      - 0 (router, sign-off routing, deck)
      - 23,399.6 cells (sign-off)
      - ``route-eighth.rst``
+   * - Eighth run, ECO stage with clock delays and 10 ps hold margin (``779b2d8``)
+     - ECO, fill, GDS, views; sign-off (recorded)
+     - -9.7 (sign-off, SS, 12 endpoints)
+     - -0.023 (sign-off)
+     - -0.05 at FF (sign-off, 1 endpoint)
+     - 0
+     - 0 (router), 0 (deck)
+     -
+     - ``route-eighth.rst``

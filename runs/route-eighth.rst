@@ -245,3 +245,21 @@ netlist with each SPEF and SDC in ``sta`` (func at slow: setup -9.7 ps, hold +17
 -0.1 ps). Against flat timing the Liberty models match every input's setup and hold to 0.0 ps and give the latest
 clock-to-output within 14.4 ps at slow, but give it as the earliest too, up to 198.9 ps above flat timing
 (``probe_ready`` at slow), which would hide hold at a top.
+
+Sign-off on the third ECO database
+----------------------------------
+
+``signoff run signoff/gju.toml -D variant=eco --out build/signoff/gju -j 8 --record`` started at 17:19 UTC at
+``7254d42`` (flow scripts as at ``779b2d8``), with ``make scan-shift`` and ``make bist-netlist`` beside it on the same
+database (both passed: 16 chains, 19 cases). By the time this record was written these had reported:
+
+- pass: lock, design, size, structure, placement, bench (16 of 16), coverage, crossings, equiv, lvs (7 of 7),
+  gatesim (24 of 24), power, grid, parasitics, electrical (19 of 19, no pin over the slew limit), corners, drc (3 of
+  3), mutants, rtl, macros, ir, exceptions, constrained (26 of 26), sdc (30 of 30);
+- open: slack, setup -9.7 ps at SS in func and mbist on 12 endpoints, 23.1 ps in all (worst
+  ``g_lane[0].u_lane.u_heads.first_segment_select[8]`` into ``list_held[8]``; the others in the head arrays, from
+  ``first_segment_select`` into ``list_held`` and from ``g_compare`` fields into ``out_row``), hold -0.054 ps at FF
+  in every mode on one endpoint (``g_lane[0].u_lane.out_row[23]`` into ``u_level_b.g_port[0].data[23]``); clocks,
+  port skew 54.4 ps against 50 ps (``u_input.skid_rows[61]`` at 353.1 ps against a mean of 407.5 ps, 186 of 906
+  port registers over by sign-off's count). The stage's delay for early port registers did not move that register's clock, and
+  why has not been read.

@@ -5,30 +5,31 @@ probe rows into runs of 1,024 rows, joins each run against a sorted dimension ta
 minimum and maximum of the probe values for every matched key. It is one flat ASAP7 block at 1.0 GHz with 16
 single-port run-store SRAMs, two 1R1W staging SRAMs, memory BIST and 16 scan chains, built with two sort lanes.
 
-![Routed block, ECO database of the eighth run](runs/gju_final.png)
+![Routed block, third ECO database of the eighth run](runs/gju_final.png)
 
-The block is **not signed off**. The last recorded sign-off run, `make signoff SIGNOFF_FLAGS=--record` at commit
-`09ce988` on the ECO database of the eighth run (`runs/route-eighth.rst`), ended **SIGNOFF FAIL** with 25 checks
-passed: routing (the router's checker afresh, no open or short), the kit's DRC deck, LVS, IR drop, goals and every
-function and logic check. It failed on three timing items: setup 32.7 ps short at SS on 10 endpoints, hold 0.43 ps
-short at FF on 3 endpoints, and port skew 53.1 ps against 50 ps; its other two failures were the pending rows for
-slew and clock slew, which that database had closed and which are now removed. The project's own checks
-(`make check-targets`, `scan-shift`, `bist-netlist`, `xcheck`, `bist-rtl`) passed on the same database in the same
-run. The ECO stage has since gained clock delays for the failing setup registers and the early port register, and a
-10 ps hold margin (`779b2d8`); its database has no recorded sign-off yet (see Status).
+The block is **not signed off**. The last recorded sign-off run, `signoff run signoff/gju.toml -D variant=eco
+--record` at commit `7254d42` on the third ECO database of the eighth run (`runs/route-eighth.rst`), left three
+timing items: setup 9.7 ps short at SS on 12 endpoints of the lane head arrays, hold 0.05 ps short at FF on one
+endpoint, and port skew 54.4 ps against 50 ps on one input register. Every other check that had reported when this
+README was written passed, slew, the DRC deck, LVS and IR drop among them (see Status for the verdict). The run
+before it, `make signoff SIGNOFF_FLAGS=--record` at `09ce988`, ended SIGNOFF FAIL with 25 checks passed, sign-off's
+routing check among them, and the project's own checks (`make check-targets`, `scan-shift`, `bist-netlist`,
+`xcheck`, `bist-rtl`) passing on its database.
 
 ## Targets and results
 
-Figures come from that sign-off run at commit `09ce988` (`runs/signoff.csv`, `runs/route-eighth.rst`), and from
-`make check-targets`, `make latency` and `make scan-shift` in the same `make signoff` run, all on the ECO database
-(flow inputs at `7885941` up to routing, ECO stage at `09ce988`).
+Timing rows come from the sign-off run at `7254d42` on the third ECO database (`runs/route-eighth.rst`); the other
+rows from the recorded run at `09ce988` on the second ECO database (`runs/signoff.csv` holds the later run's
+figures), with `make check-targets`, `make latency` and `make scan-shift` in that `make signoff` run. Both databases
+come from the same base database (flow inputs at `7885941` up to routing); `make scan-shift` and `make bist-netlist`
+also passed on the third one.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, SS, 5% OCV, 30 ps uncertainty | 1.0 ns | WNS -32.7 ps, 10 of 63,481 endpoints, -0.116 ns in all, extracted; not met | sign-off (slack) |
-| Hold, 8 ps uncertainty | 0 ps at SS, TT and FF | -0.43 ps at FF in every mode (3 endpoints); +12.5 ps at SS and +8.8 ps at TT in func, +6.4 ps at SS in shift; not met | sign-off (slack) |
-| Port skew, registers on port paths | within 50 ps of their mean | 53.1 ps (`u_input.skid_rows[61]`); not met | sign-off (clocks) |
-| Slew and clock slew | Liberty limits; clock pins 60 ps at TT | no pin over either limit; worst clock pin 54.6 ps | sign-off (electrical, clocks) |
+| Core clock, SS, 5% OCV, 30 ps uncertainty | 1.0 ns | WNS -9.7 ps, 12 of 63,481 endpoints, -0.023 ns in all, extracted (third ECO database); -32.7 ps on 10 on the second; not met | sign-off (slack) |
+| Hold, 8 ps uncertainty | 0 ps at SS, TT and FF | -0.05 ps at FF in every mode (1 endpoint, third ECO database); -0.43 ps on 3 on the second; not met | sign-off (slack) |
+| Port skew, registers on port paths | within 50 ps of their mean | 54.4 ps (`u_input.skid_rows[61]`, third ECO database); 53.1 ps on the second; not met | sign-off (clocks) |
+| Slew and clock slew | Liberty limits; clock pins 60 ps at TT | no pin over either limit on either database; worst clock pin 54.6 ps on the second | sign-off (electrical, clocks) |
 | Throughput, cycles per run times lanes | at most 1,024 | 511.94 x 2 = 1,023.9 | sign-off (bench) |
 | Latency, level-B read address to result port | at most 10 cycles | 8 cycles less waits | `make latency` |
 | Outline | 3:2, long side south, 52% | die 313.2 x 209.52 um, core 308.88 x 205.2 um; 52.22% at floorplan, 55.53% after routing | `make check-targets` |
@@ -63,23 +64,22 @@ not apply.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- Setup, 32.7 ps at SS on 10 endpoints, all `list_held` registers of the lane head arrays: the worst is clocked
-  50 ps after the register that launches into it. Sizing on the routed database gained nothing once the changed
-  nets were routed (`runs/route-eighth.rst`). The ECO stage now delays the clocks of the failing registers as far
-  as the paths they launch allow (`779b2d8`); the RTL change that the design review asks for (item 6 of its list)
-  has not been made.
-- Hold, 0.43 ps at FF on 3 endpoints, left when every net was routed again after a repair to +5.0 ps; the stage now
-  repairs to 10 ps.
-- Port skew, 53.1 ps against 50 ps on one input register; the stage now delays port registers clocked more than
-  40 ps before the mean.
+- Setup, 9.7 ps at SS on 12 endpoints in the lane head arrays (`first_segment_select` into `list_held`, and
+  `g_compare` fields into `out_row`). The ECO stage's clock delays (`779b2d8`) took the worst from -32.7 ps; sizing
+  on the routed database gained nothing once the changed nets were routed (`runs/route-eighth.rst`). The RTL change
+  that the design review asks for (its item 6) has not been made.
+- Hold, 0.05 ps at FF on one endpoint, after a repair to 10 ps and a full reroute.
+- Port skew, 54.4 ps against 50 ps on `u_input.skid_rows[61]`, clocked at 353.1 ps against the mean of 407.5 ps.
+  The stage's delay for early port registers did not move that register's clock; why has not been read.
 
 No release has been made: release 1.0 waits for a closure run of `make signoff SIGNOFF_FLAGS=--record` from a
 clean clone.
 
 Also open: the clock tree is still the tool's H-tree, not the designed trunk of `flow/clock_tree.tcl`
 (`runs/clock-second.rst`), and the SRAM clock pins lag their registers by up to 49 ps where the plan wants a lead
-(`make clock-report`, eighth run); the band under level B is spread by the placement density alone; the hand-off
-views were last built on the seventh run's database. The block is flat, so flat timing across a hierarchy does not
+(`make clock-report`, eighth run); the band under level B is spread by the placement density alone. `make views` built and read back every hand-off
+view on the third ECO database; its Liberty models give the latest clock-to-output as the earliest as well, up to
+198.9 ps above flat timing at SS (`probe_ready`), which would hide hold at a top. The block is flat, so flat timing across a hierarchy does not
 apply.
 
 Known weaknesses of the checks: three mutants survive, none with a bench test. `make proofs` (outside CI) proves on
