@@ -261,5 +261,5 @@ database (both passed: 16 chains, 19 cases). By the time this record was written
   ``first_segment_select`` into ``list_held`` and from ``g_compare`` fields into ``out_row``), hold -0.054 ps at FF
   in every mode on one endpoint (``g_lane[0].u_lane.out_row[23]`` into ``u_level_b.g_port[0].data[23]``); clocks,
   port skew 54.4 ps against 50 ps (``u_input.skid_rows[61]`` at 353.1 ps against a mean of 407.5 ps, 186 of 906
-  port registers over by sign-off's count). The stage's delay for early port registers did not move that register's clock, and
-  why has not been read.
+  port registers over by sign-off's count). The stage's delay for early port registers did not move that
+  register's clock, and why has not been read.
