@@ -8,38 +8,39 @@ single-port run-store SRAMs, two 1R1W staging SRAMs, memory BIST and 16 scan cha
 ![Routed block, third ECO database of the eighth run](runs/gju_final.png)
 
 The block is **not signed off**. The last recorded sign-off run, `signoff run signoff/gju.toml -D variant=eco
---record` at commit `7254d42` on the third ECO database of the eighth run (`runs/route-eighth.rst`), left three
-timing items: setup 9.7 ps short at SS on 12 endpoints of the lane head arrays, hold 0.05 ps short at FF on one
-endpoint, and port skew 54.4 ps against 50 ps on one input register. Every other check that had reported when this
-README was written passed, slew, the DRC deck, LVS and IR drop among them (see Status for the verdict). The run
-before it, `make signoff SIGNOFF_FLAGS=--record` at `09ce988`, ended SIGNOFF FAIL with 25 checks passed, sign-off's
-routing check among them, and the project's own checks (`make check-targets`, `scan-shift`, `bist-netlist`,
-`xcheck`, `bist-rtl`) passing on its database.
+--record` at commit `7254d42` on the third ECO database of the eighth run (`runs/route-eighth.rst`), ended
+**SIGNOFF OPEN**: 26 checks passed, routing (the router's checker afresh, no open or short), the kit's DRC deck, LVS,
+IR drop, slew and clock slew among them, and the only failures are the three listed in `signoff/pending`: setup
+9.7 ps short at SS on 12 endpoints of the lane head arrays, hold 0.05 ps short at FF on one endpoint, and port skew
+54.4 ps against 50 ps on one input register. `make scan-shift` and `make bist-netlist` passed on the same database,
+and `make views` built and read back every hand-off view from it. The run before it, `make signoff
+SIGNOFF_FLAGS=--record` at `09ce988` on the second ECO database, ended SIGNOFF FAIL (25 passed), and the project's
+own checks (`make check-targets`, `scan-shift`, `bist-netlist`, `xcheck`, `bist-rtl`) passed in that run.
 
 ## Targets and results
 
-Timing rows come from the sign-off run at `7254d42` on the third ECO database (`runs/route-eighth.rst`); the other
-rows from the recorded run at `09ce988` on the second ECO database (`runs/signoff.csv` holds the later run's
-figures), with `make check-targets`, `make latency` and `make scan-shift` in that `make signoff` run. Both databases
+Rows marked "sign-off" come from the recorded run at `7254d42` on the third ECO database (`runs/signoff.csv`,
+`runs/route-eighth.rst`); `make check-targets` and `make latency` ran in the `make signoff` run at `09ce988` on the
+second ECO database. Both databases
 come from the same base database (flow inputs at `7885941` up to routing); `make scan-shift` and `make bist-netlist`
 also passed on the third one.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, SS, 5% OCV, 30 ps uncertainty | 1.0 ns | WNS -9.7 ps, 12 of 63,481 endpoints, -0.023 ns in all, extracted (third ECO database); -32.7 ps on 10 on the second; not met | sign-off (slack) |
-| Hold, 8 ps uncertainty | 0 ps at SS, TT and FF | -0.05 ps at FF in every mode (1 endpoint, third ECO database); -0.43 ps on 3 on the second; not met | sign-off (slack) |
-| Port skew, registers on port paths | within 50 ps of their mean | 54.4 ps (`u_input.skid_rows[61]`, third ECO database); 53.1 ps on the second; not met | sign-off (clocks) |
-| Slew and clock slew | Liberty limits; clock pins 60 ps at TT | no pin over either limit on either database; worst clock pin 54.6 ps on the second | sign-off (electrical, clocks) |
+| Core clock, SS, 5% OCV, 30 ps uncertainty | 1.0 ns | WNS -9.7 ps, 12 of 63,481 endpoints, -0.023 ns in all, extracted; not met | sign-off (slack) |
+| Hold, 8 ps uncertainty | 0 ps at SS, TT and FF | -0.05 ps at FF in every mode (1 endpoint); +17.0 ps at SS and +10.5 ps at TT in func, +10.8 ps at SS in shift; not met | sign-off (slack) |
+| Port skew, registers on port paths | within 50 ps of their mean | 54.4 ps (`u_input.skid_rows[61]`); not met | sign-off (clocks) |
+| Slew and clock slew | Liberty limits; clock pins 60 ps at TT | no pin over either limit; worst clock pin 49.1 ps | sign-off (electrical, clocks) |
 | Throughput, cycles per run times lanes | at most 1,024 | 511.94 x 2 = 1,023.9 | sign-off (bench) |
 | Latency, level-B read address to result port | at most 10 cycles | 8 cycles less waits | `make latency` |
-| Outline | 3:2, long side south, 52% | die 313.2 x 209.52 um, core 308.88 x 205.2 um; 52.22% at floorplan, 55.53% after routing | `make check-targets` |
-| SLVT share | at most 25% of cells | 14.78% (20,714 of 140,102 cells) | `make check-targets` |
+| Outline | 3:2, long side south, 52% | die 313.2 x 209.52 um, core 308.88 x 205.2 um; 52.22% at floorplan, 55.53% after routing | `make check-targets` (second ECO database) |
+| SLVT share | at most 25% of cells | 14.78% (20,714 of 140,102 cells) | `make check-targets` (second ECO database) |
 | MBIST, March C- on 18 macros | within 20,000 cycles, fail per macro over APB | 2,565 cycles; each of the 18 macros faulted in turn is flagged by its own index only, on the RTL and on the routed netlist | sign-off (bench); `make bist-rtl`, `make bist-netlist` |
 | Scan | 16 chains within two flops | 16 chains of 1,933 to 1,934 flops, every one shifted on the routed netlist | `make check-targets`; `make scan-shift` |
 | Coverage | lines and branches at least 90% | lines 100.0%, branches 99.8% | sign-off (coverage) |
-| Static IR drop | at most 2.5% per rail | 1.65% (11.5 mV) at 134.2 mW on the bench workload; an estimate, since the SRAMs' power is what their typical-only Liberty states | sign-off (ir, power) |
+| Static IR drop | at most 2.5% per rail | 1.65% (11.5 mV) at 134.3 mW on the bench workload; an estimate, since the SRAMs' power is what their typical-only Liberty states | sign-off (ir, power) |
 | Signal layers | M2 to M7 | M2 to M7; 0 router violations, 0 deck violations beyond the kit's stock markers | sign-off (routing, drc); `make check-targets` |
-| Cells | planned at the measured size (`doc/spec.rst`); the requirements estimated about 48,000 placed | 126,321 after synthesis, 140,102 placed after routing | sign-off (size, placement) |
+| Cells | planned at the measured size (`doc/spec.rst`); the requirements estimated about 48,000 placed | 126,321 after synthesis, 141,155 placed after the ECO stage | sign-off (size, placement) |
 
 Timing figures with the SRAMs on a path rest on their typical-only Liberty and are estimates.
 
