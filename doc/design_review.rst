@@ -315,4 +315,6 @@ detailed routing or sign-off.
        as the setup slack of the paths it launches allows less 8 ps, and hold is then repaired to 10 ps
        (``779b2d8``). The RTL change of the head array that the review asked for is not made.
      - On the base database the session found 90 failing registers and one early port register and placed 39 stages
-       on 34 leaves. The routed result has no sign-off run yet.
+       on 34 leaves. Sign-off at ``7254d42`` on the routed result (SIGNOFF OPEN, recorded) read setup at -9.7 ps on
+       12 endpoints instead of -32.7 ps, hold at -0.05 ps on one, and port skew unchanged at 54.4 ps on the same
+       register, whose clock the delay did not move (``runs/route-eighth.rst``).
