@@ -186,6 +186,10 @@ ci-check-floorplan:
 	FLOW_GLOBAL=1 FLOW_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # PROJECT CHECKS
+# The final database is the ECO stage's (flow/eco.mk), on top of the routed
+# base database.
+FINAL_VARIANT = eco
+FINAL_RESULTS = $(FLOW_WORK)/results/asap7/gju/$(FINAL_VARIANT)
 include checks/targets.mk
 include checks/gatesim.mk
 include checks/bist.mk
@@ -199,12 +203,8 @@ include flow/eco.mk
 # runs even after a failure, and the target fails if any step did.
 # SIGNOFF_FLAGS passes further options to the sign-off command, for example
 # --record to write the run's figures to runs/signoff.csv.
-# The final database is the ECO stage's (flow/eco.mk), on top of the routed
-# base database.
 SIGNOFF_OUT = build/signoff/gju
 SIGNOFF_FLAGS ?=
-FINAL_VARIANT = eco
-FINAL_RESULTS = $(FLOW_WORK)/results/asap7/gju/$(FINAL_VARIANT)
 FINAL_CHECKS = ODB=$(FINAL_RESULTS)/6_final.odb FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
   NETLIST=$(FINAL_RESULTS)/6_final.v VIEWS_ODB=$(FINAL_RESULTS)/6_final.odb VIEWS_GDS=$(FINAL_RESULTS)/6_final.gds
 .PHONY: signoff

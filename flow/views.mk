@@ -1,9 +1,17 @@
 # HAND-OFF VIEWS
-# Another database can stand in for the final one (VIEWS_ODB=...). Before
-# routing, its SPEF and timing models rest on placement estimates.
-VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
-VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+# The views come from the final database, the ECO stage's. Another database can
+# stand in (VIEWS_ODB=...). Before routing, its SPEF and timing models rest on
+# placement estimates.
+VIEWS_ODB ?= $(FINAL_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(FINAL_RESULTS)/6_final.gds
 VIEWS_CHAINS ?= $(FLOW_WORK)/scan_chains.txt
+
+# The rules name their inputs by absolute path, a name that no flow rule has,
+# so that an out-of-date ECO stage is never started from here. With the
+# relative names, the ECO stage's rule took over the check below and ran.
+VIEWS_ODB_IN = $(abspath $(VIEWS_ODB))
+VIEWS_GDS_IN = $(abspath $(VIEWS_GDS))
+VIEWS_CHAINS_IN = $(abspath $(VIEWS_CHAINS))
 VIEWS_DIR = build/views
 VIEWS_CORNERS = slow typical fast
 VIEWS_SPEF = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/gju_$(corner).spef)
@@ -42,7 +50,7 @@ views-check: views-read-abstract views-read-access views-read-supply $(foreach m
   $(foreach corner,$(VIEWS_CORNERS),views-model-$(corner))
 
 # The views never start the flow. A missing input stops the rule.
-$(VIEWS_ODB) $(VIEWS_GDS) $(VIEWS_CHAINS):
+$(VIEWS_ODB_IN) $(VIEWS_GDS_IN) $(VIEWS_CHAINS_IN):
 	@echo "FAIL: $@ is missing"
 	@exit 1
 
@@ -57,7 +65,7 @@ views_session = echo "$(1) > $(VIEWS_DIR)/logs/$(2).log" && mkdir -p $(VIEWS_DIR
   { tail -n 5 $(VIEWS_DIR)/logs/$(2).log; echo "FAIL: $(2), see $(VIEWS_DIR)/logs/$(2).log"; exit 1; }
 
 # GDS
-$(VIEWS_DIR)/gju.gds: $(VIEWS_GDS) flow/views/check_gds.py
+$(VIEWS_DIR)/gju.gds: $(VIEWS_GDS_IN) flow/views/check_gds.py
 	mkdir -p $(@D)/logs
 	cp $< $@
 	klayout -zz -r flow/views/check_gds.py -rd gds=$@ -rd empty="$(VIEWS_EMPTY_CELLS)" \
@@ -65,40 +73,40 @@ $(VIEWS_DIR)/gju.gds: $(VIEWS_GDS) flow/views/check_gds.py
 	  grep -q "GDS CHECK PASS" $(VIEWS_DIR)/logs/gds_check.log || { rm -f $@; exit 1; }
 
 # PIN TABLE
-$(VIEWS_PINS) &: $(VIEWS_ODB) flow/views/pin_table.tcl
+$(VIEWS_PINS) &: $(VIEWS_ODB_IN) flow/views/pin_table.tcl
 	@$(call views_session,flow/views/pin_table.tcl,pins,,$(VIEWS_PINS))
 
 # LEF ABSTRACT
-$(VIEWS_DIR)/gju.lef: $(VIEWS_ODB) $(VIEWS_DIR)/gju_pins.csv flow/views/abstract.tcl flow/views/check_lef.py
+$(VIEWS_DIR)/gju.lef: $(VIEWS_ODB_IN) $(VIEWS_DIR)/gju_pins.csv flow/views/abstract.tcl flow/views/check_lef.py
 	@$(call views_session,flow/views/abstract.tcl,lef)
 	sed -i '1i # Written by flow/views/abstract.tcl from $(VIEWS_ODB)' $@
 	python3 flow/views/check_lef.py $@ $(VIEWS_DIR)/gju_pins.csv | tee $(VIEWS_DIR)/logs/lef_check.log; \
 	  grep -q "LEF CHECK PASS" $(VIEWS_DIR)/logs/lef_check.log || { rm -f $@; exit 1; }
 
 # NETLISTS
-$(VIEWS_NETLIST) &: $(VIEWS_ODB) flow/views/netlist.tcl
+$(VIEWS_NETLIST) &: $(VIEWS_ODB_IN) flow/views/netlist.tcl
 	@$(call views_session,flow/views/netlist.tcl,netlist,,$(VIEWS_NETLIST))
 	sed -i '1i // Written by flow/views/netlist.tcl from $(VIEWS_ODB)' $(VIEWS_NETLIST)
 
 # PARASITICS
 # One extraction serves every corner.
-$(VIEWS_SPEF) &: $(VIEWS_ODB) $(VIEWS_SEQ) $(VIEWS_CONSTRAINTS) flow/views/parasitics.tcl flow/rc.tcl
+$(VIEWS_SPEF) &: $(VIEWS_ODB_IN) $(VIEWS_SEQ) $(VIEWS_CONSTRAINTS) flow/views/parasitics.tcl flow/rc.tcl
 	@$(call views_session,flow/views/parasitics.tcl,spef,VIEWS_CORNER=slow,$(VIEWS_SPEF))
 
 # TIMING MODELS
-$(VIEWS_DIR)/gju_%.lib: $(VIEWS_DIR)/gju_%.spef $(VIEWS_ODB) $(VIEWS_SEQ) $(VIEWS_CONSTRAINTS) \
+$(VIEWS_DIR)/gju_%.lib: $(VIEWS_DIR)/gju_%.spef $(VIEWS_ODB_IN) $(VIEWS_SEQ) $(VIEWS_CONSTRAINTS) \
   flow/views/timing_model.tcl flow/views/gju_func_model.sdc
 	@$(call views_session,flow/views/timing_model.tcl,lib_$*,VIEWS_CORNER=$*)
 	sed -i '0,/comment *: "";/s||comment : "Written by flow/views/timing_model.tcl from $(VIEWS_ODB)";|' $@
 
 # CONSTRAINTS BY MODE
-$(VIEWS_DIR)/gju_%.sdc: $(VIEWS_DIR)/gju_slow.spef $(VIEWS_ODB) $(VIEWS_SEQ) $(VIEWS_CONSTRAINTS) \
+$(VIEWS_DIR)/gju_%.sdc: $(VIEWS_DIR)/gju_slow.spef $(VIEWS_ODB_IN) $(VIEWS_SEQ) $(VIEWS_CONSTRAINTS) \
   flow/views/constraints.tcl
 	@$(call views_session,flow/views/constraints.tcl,sdc_$*,VIEWS_CORNER=slow VIEWS_MODE=$*)
 	sed -i '1i # Written by flow/views/constraints.tcl from $(VIEWS_ODB)' $@
 
 # SCAN CHAINS
-$(VIEWS_DIR)/gju_scan.def: $(VIEWS_ODB) $(VIEWS_CHAINS) flow/views/scan_def.tcl
+$(VIEWS_DIR)/gju_scan.def: $(VIEWS_ODB_IN) $(VIEWS_CHAINS_IN) flow/views/scan_def.tcl
 	@$(call views_session,flow/views/scan_def.tcl,scan,VIEWS_CHAINS=$(VIEWS_CHAINS),$@ $(VIEWS_DIR)/logs/gju_full.def)
 	sed -i '1i # Written by flow/views/scan_def.tcl from $(VIEWS_ODB) and $(VIEWS_CHAINS)' $@
 
