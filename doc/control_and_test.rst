@@ -169,7 +169,8 @@ cycle), against the specification's limit of 20,000. Seen from APB, the start wr
 about 26 periods of a 100 MHz ``pclk``.
 
 Every case of ``make bist-rtl`` read ``BIST_CYCLES`` as 2,565, twice per case in 19 cases, and so did every case of
-``make bist-netlist`` on the synthesized netlist (``runs/bist-macros.rst``).
+``make bist-netlist`` on the synthesized netlist (``runs/bist-macros.rst``). All 19 cases of ``make bist-netlist`` also
+passed on the ECO database's netlist at ``09ce988`` (``runs/route-eighth.rst``).
 
 A start while the controller runs is ignored (the register file refuses it anyway). A core reset ends a run at once.
 The controller and every collar are reset, ``bist_active`` falls, and ``cycles`` and the fail bits return to 0.
@@ -423,6 +424,12 @@ with the expected value taken from ``checks/bist_macros.txt``. ``make bist-netli
 models printed exactly one ``FAULT`` line (none without a fault), and every ``BIST_FAIL`` that the bench read holds
 the bit of the case's own index and no other.
 
+The fault bench makes no refused start. The top-level testbench (``tb/gju_tb.sv``) covers it in its ``+test=bist``
+run, one of sign-off's bench runs (``design.json``). That run has a start refused with a run coming in, with rows in
+the sort engine only, with a table inside and with results held inside, and checks ``STATUS``, ``BIST_CYCLES`` and
+``BIST_FAIL`` after each. It also starts once during a run and checks that ``STATUS`` shows the refusal while the run
+goes on.
+
 The top-level testbench is built with the same models, which act as the good ones in every run but
 ``+test=bist_fault``. That run gives each run-store macro the coupling fault and each staging macro its stuck cell
 (``+faulty_macro=u_ram.u_macro +fault=coupling``). It reads ``BIST_FAIL`` 2,250 cycles after the setup phase of the
@@ -629,7 +636,8 @@ the fast round).
 Not covered here:
 
 - The cycle model and the unit benches run on RTL only. The whole-block BIST runs on netlists are recorded in
-  ``checks/gatesim/README.rst`` and ``runs/bist-macros.rst``, and the final netlist has not been run yet.
+  ``checks/gatesim/README.rst`` and ``runs/bist-macros.rst``, and the run on the ECO database's netlist (19 cases at
+  ``09ce988``) in ``runs/route-eighth.rst``.
 - The handshake is checked at one ``clk`` frequency. Its timing constraints (the maximum delay on the held buses) are
   stated above and not yet in the SDC.
 - The read-data register is clocked in every cycle, about 1,150 flops across the 18 wrappers. Gating it with the read

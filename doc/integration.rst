@@ -6,10 +6,10 @@ of 313.2 x 209.52 um with its wide buses on the south edge and its control pins 
 what the chip must provide and what it can rely on. Ports and registers are specified in ``interface.rst``, and the
 views that we hand over are built by ``make views`` (``flow/views/README.rst``).
 
-The block is not signed off yet. Figures below name the run that produced them. "The whole run" is the first whole
-sign-off run, ``signoff run signoff/gju.toml`` at commit ``8b9eb9e`` on the database built at ``5fa77b9``
-(``runs/route-fourth.rst``). Port figures and clock latencies of the final database will be given from its own run
-of ``make views``, which writes them to ``build/views/``.
+The block is not signed off yet. Figures below name the run that produced them, and most come from the eighth run
+(``runs/route-eighth.rst``). "The sign-off run" is ``signoff run signoff/gju.toml -D variant=eco --record`` at commit
+``7254d42`` on the third ECO database, which left setup, hold and port skew open. ``make views`` built every view
+below from that database and read each one back.
 
 Query spine
 -----------
@@ -27,7 +27,8 @@ Configuration
 - APB3 on ``pclk`` from the chip's configuration network, asynchronous to ``clk``. An access takes a few ``pclk``
   cycles because it is carried out in the core clock domain.
 - BIST is started over APB and is accepted only while the block is empty. Software should stop both streams and wait
-  for ``STATUS.BUSY`` to fall before starting it.
+  for ``STATUS.BUSY`` to fall before starting it. The run, its register sequence and its result are described in
+  ``control_and_test.rst`` (sections "BIST controller" and "Running BIST over APB").
 
 Clocks and resets
 -----------------
@@ -127,9 +128,15 @@ propagated clocks, ideal inputs and no derate or uncertainty on either side (``f
 ``build/views/gju_model_check_<corner>.csv`` with the input setup and hold requirement of ``probe_data[0]``,
 ``probe_valid``, ``dim_data[0]``, ``dim_valid`` and ``res_ready``, and the clock-to-output of ``res_data[0]``,
 ``res_valid``, ``res_last``, ``probe_ready`` and ``dim_ready``. The figures are taken from the ``clk`` pin, as the
-models state them, and show how far a top level that reads the models lands from flat timing. The margins at the
-ports against the budgets above come from the sign-off run of the final database. Both will be quoted here from
-the final database's runs.
+models state them, and show how far a top level that reads the models lands from flat timing.
+
+On the third ECO database (``runs/route-eighth.rst``) the models matched every input's setup and hold requirement
+to 0.0 ps. At slow the latest clock-to-output was within 14.4 ps of flat timing, but the models give the same figure
+as the earliest, which was up to 198.9 ps later than flat timing (``probe_ready``). The record quotes no other
+corner. The typical and fast models were built and read back, but their match to flat timing is not recorded.
+
+The setup and hold margins at the ports against the budgets above are read from the Liberty models that
+``make views`` builds. No run has quoted them yet.
 
 Two properties of the models matter for hold at the top:
 
@@ -139,17 +146,14 @@ Two properties of the models matter for hold at the top:
   corner's model less that difference, or in flat timing.
 - The models leave out derates and uncertainty, which the top level applies in its own session.
 
-On the trial database that tested the scripts (placed, no clock tree), the setup and hold arcs equalled flat timing
-and the latest clock-to-output was within 3 ps, but the earliest clock-to-output was up to 342 ps shorter than the model
-(``flow/views/README.rst``). That database has no clock tree, so its spread of clock arrivals is far larger than
-the final block's.
-
 Scan and test
 -------------
 
-The block has 16 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``. The whole run's chains held 1,931 to 1,932
-flops each, and ``make scan-shift`` shifted all of them on the final netlist of that run. ``make views`` writes the
-chains of the database as a DEF ``SCANCHAINS`` section (``build/views/gju_scan.def``, from
+The block has 16 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``. Stitching in the eighth run made chains
+of 1,933 to 1,934 flops, and ``make check-targets`` read the same lengths on the second ECO database at ``09ce988``.
+``make scan-shift`` shifted all 16 chains on that database and again on the third, beside the sign-off run.
+
+``make views`` writes the chains of the database as a DEF ``SCANCHAINS`` section (``build/views/gju_scan.def``, from
 ``flow/views/scan_def.tcl``), which a DFT tool reads with the netlist. The script first checks every link of every
 chain in the database against the chain file that stitching wrote.
 
@@ -179,7 +183,8 @@ chain in the database against the chain file that stitching wrote.
 - Every scan flop (``SDFH``) has only an inverting output, so the shifted data inverts at every flop. The DEF names
   ``SI`` and ``QN`` as the scan pins, and the DFT tool takes the inversions from the netlist.
 - One chain starts with the 51 ``pclk`` flops and crosses to ``clk`` through a ``DLLx1`` lockup latch, which the DEF
-  lists with ``BITS 0``. Its name and chain follow from stitching (``scan_lockup_3`` in the whole run).
+  lists with ``BITS 0``. No record of the eighth run names the latch or its chain. Both are in the scan DEF that
+  ``make views`` writes.
 - Buffers at the ``scan_in`` ports and repeaters before the ``scan_out`` ports are not chain elements.
 
 Power and the chip grid
@@ -202,12 +207,12 @@ sparser than that, or not aligned to it, leaves less of the limit to the block.
      - Power
      - Source
    * - Functional, bench workload
-     - 133.6 mW (estimate)
-     - The whole run (power). 80.5 mW of it is the SRAMs' figure from their typical-only Liberty.
+     - 134.3 mW (estimate)
+     - The sign-off run (power, ``runs/signoff.csv``). The SRAMs' share is their typical-only Liberty figure, and its
+       size in this run is not recorded.
    * - Static IR drop, same workload
-     - 1.28% (9.0 mV, estimate)
-     - The whole run (ir), fed at the 232 points per rail, with 1.4 mW per ``fakeram_256x64`` and 0.9 mW per
-       ``fakeregfile_128x64``.
+     - 1.65% (11.5 mV, estimate)
+     - The sign-off run (ir, ``README.md``), fed at the 232 points per rail.
    * - Scan shift, MBIST
      - not measured
      - No run has measured power in these modes.
@@ -215,7 +220,9 @@ sparser than that, or not aligned to it, leaves less of the limit to the block.
 Keep-outs and layers
 --------------------
 
-- The abstract obstructs M1 to M7 over the whole block, so the chip routes across it on M8 and M9 only.
+- The abstract obstructs M1 to M7, so the chip routes across the block on M8 and M9 only. The obstructions do not
+  cover the whole die. On the trial database they covered 311.04 x 207.383 um from the origin
+  (``flow/views/README.rst``), and their extent on the third ECO database is not recorded.
 - Signal pins sit on the die edge: M4 on the west edge, M5 on the south edge, 0.024 um wide and 0.288 um deep. The
   chip reaches them from outside the outline.
 - The pins lie on the kit's M4 and M5 tracks only if the block is placed in R0 with its lower left corner on a
@@ -233,10 +240,10 @@ of 5%. The following are therefore estimates:
 
 - every timing figure on a path into or out of a macro, and the timing models at the slow and fast corners where
   such a path sets an arc;
-- the SRAMs' share of power (80.5 mW of 133.6 mW in the whole run) and the static IR drop that rests on it.
+- the SRAMs' share of the sign-off run's 134.3 mW and the static IR drop of 1.65% that rests on it.
 
-The whole run's layout also held the router's unrepaired violations, so all of its figures are estimates until the
-routing is clean.
+The router finished the third ECO database without a violation, and the sign-off run's routing check passed on it
+(``README.md``), so the layout adds no caveat of its own.
 
 Hand-off views
 --------------

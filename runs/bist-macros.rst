@@ -133,3 +133,15 @@ Not checked
   it with ``make -f Makefile -f checks/bist.mk``.
 - The RTL cases run in Verilator, which is two-state. No four-state run of the fault bench was made.
 - Every check is a zero-delay simulation. BIST at 1.0 GHz is a question for the sign-off STA in the ``mbist`` mode.
+
+Eighth run
+----------
+
+The first two items above no longer hold. In the ``make signoff`` run at ``09ce988`` (``runs/route-eighth.rst``),
+``make bist-netlist`` passed all 19 cases on the netlist of the ECO database, and ``make bist-rtl`` passed all 19 cases
+in the same run. ``make bist-netlist`` passed all 19 cases again on the third ECO database, beside the sign-off run at
+``7254d42``. The record gives no time per case for either netlist run.
+
+``make bist-rtl`` was already in CI when this record was written. Its own commit (``dac3f35``) added
+``include checks/bist.mk`` to the Makefile and ``make -j3 bist-rtl`` to ``.ci/run``, which still runs it. No later
+record changes the last two items.
