@@ -64,13 +64,21 @@ set pins_before [net_pins]
 # global router, which must be started first. Without it the resizer crashes
 # (addDirtyNet, signal 11). That router keeps a net's detailed wiring as its
 # route, which reaches only some pins once a cell on the net is resized
-# (RSZ-0074). The signal nets of every cell on a failing setup path therefore
-# lose their wiring before the repair, and are routed afresh. Their SPEF values
-# stay until the repair changes them. Clock nets keep their wiring, since the
+# (RSZ-0074). The signal nets of every cell on a setup path within the margin
+# below therefore lose their wiring before the repair, and are routed afresh.
+# Their SPEF values stay until the repair changes them. Clock nets keep their wiring, since the
 # repair changes no clock cell: on the eighth run 48 of the 397 violations
 # that the router left were on rerouted core clock nets beside the rails.
+# Setup is repaired to ECO_SETUP_MARGIN, 10 ps unless set. On the third ECO
+# run the repair's own figure was 0.0 ps and the routed, extracted result
+# -9.7 ps, on the head-array paths whose cells and clocks it had changed.
+set setup_margin 10
+if { [info exists ::env(ECO_SETUP_MARGIN)] } {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
 set setup_nets {}
-foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max $setup_margin] {
   foreach pin [get_property $path points] {
     set iterm [sta::sta_to_db_pin [get_property $pin pin]]
     if { $iterm eq "NULL" || $iterm eq "" } {
@@ -105,7 +113,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -v
 # Setup repair sizes and swaps pins only. Rebuffering found no global routes
 # for its trees on a routed database (RSZ-0075 on every driver) and left the
 # design worse than sizing alone.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence sizeup,swap,vt_swap -verbose
+repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap,vt_swap -verbose
 # Hold is repaired to ECO_HOLD_MARGIN, 10 ps unless set. Routing every net
 # again moves hold: on the eighth run a repair to +5.0 ps at FF came out at
 # -0.43 ps after routing, on 3 endpoints.

@@ -85,14 +85,17 @@ close $report
 #   that launches into it (421.2 ps against 370.8 ps at SS), and sizing on the
 #   routed database did not move it (runs/route-eighth.rst);
 # - registers on port paths of clk whose clock comes more than ECO_PORT_EARLY
-#   before the mean of those registers, since sign-off holds them within 50 ps
-#   of the mean.
-# A register is delayed only as far as the setup slack of the paths it
-# launches allows, less ECO_SKEW_MARGIN. Hold at its inputs gets worse by the
-# same amount, and the repair session repairs it.
+#   before the mean clock arrival, since sign-off holds them within 50 ps of
+#   it.
+# A failing register is delayed to ECO_SETUP_TARGET of slack, 15 ps unless
+# set: on the third ECO run a target of 8 ps ended at -9.7 ps once routed. A
+# register is delayed only as far as the setup slack of the paths it launches
+# allows, less ECO_SKEW_MARGIN. Hold at its inputs gets worse by the same
+# amount, and the repair session repairs it.
+set setup_target 15.0
 set skew_margin 8.0
 set port_early 40.0
-foreach {variable name} {ECO_SKEW_MARGIN skew_margin ECO_PORT_EARLY port_early} {
+foreach {variable name} {ECO_SETUP_TARGET setup_target ECO_SKEW_MARGIN skew_margin ECO_PORT_EARLY port_early} {
   if { [info exists ::env($variable)] } {
     set $name $::env($variable)
   }
@@ -111,6 +114,9 @@ proc gju_eco_pin_slack { inst pins property } {
   }
   return $worst
 }
+proc gju_eco_by_x { a b } {
+  return [expr { [lindex [[lindex $a 0] getLocation] 0] - [lindex [[lindex $b 0] getLocation] 0] }]
+}
 proc gju_eco_clock_arrival { inst } {
   return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
 }
@@ -126,7 +132,7 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1
   if { [$inst findITerm CLK] eq "NULL" } {
     continue
   }
-  dict set wanted [$inst getName] [expr { $skew_margin - [get_property $path slack] }]
+  dict set wanted [$inst getName] [expr { $setup_target - [get_property $path slack] }]
 }
 set setup_wanted [dict size $wanted]
 # Port registers of clk: the endpoints of paths from its data inputs and the
@@ -160,22 +166,40 @@ foreach port [get_ports -filter "direction == output"] {
     gju_eco_add_register [get_property $path startpoint]
   }
 }
-set sum 0.0
-foreach name [dict keys $port_regs] {
-  set sum [expr { $sum + [gju_eco_clock_arrival [$block findInst $name]] }]
-}
-set port_mean [expr { [dict size $port_regs] ? $sum / [dict size $port_regs] : 0.0 }]
+# Port delays count from the mean clock arrival of all registers of clk, each
+# register's latency midway between its early and late arrival, as the
+# constraints' own measure gives it (at_mean_arrival in the port constraints).
+# On the third ECO run the stage compared late arrivals with the port
+# registers' own mean, found only a clock gate early, and left
+# u_input.skid_rows[61] 54.4 ps before the mean that sign-off used.
+lassign [::clock_arrival::measure clk] clock_name latencies means
 set port_wanted 0
+set port_late 0
+set port_worst 0.0
 foreach name [dict keys $port_regs] {
-  set early [expr { $port_mean - [gju_eco_clock_arrival [$block findInst $name]] }]
-  if { $early > $port_early } {
-    set delay [expr { $early - $port_early + $skew_margin }]
+  set pin [get_pins "$name/CLK"]
+  if { ![dict exists $latencies $pin] } {
+    continue
+  }
+  set delay 0.0
+  dict for {corner latency} [dict get $latencies $pin] {
+    set offset [expr { ($latency - [dict get $means $corner]) * 1e12 }]
+    set port_worst [expr { max($port_worst, abs($offset)) }]
+    if { $offset < -$port_early } {
+      set delay [expr { max($delay, -$offset - $port_early + $skew_margin) }]
+    } elseif { $offset > $port_early } {
+      incr port_late
+      puts [format "ECO: %s is %.1f ps after the mean at %s" $name $offset $corner]
+    }
+  }
+  if { $delay > 0 } {
     if { ![dict exists $wanted $name] || [dict get $wanted $name] < $delay } {
       dict set wanted $name $delay
     }
     incr port_wanted
   }
 }
+set port_mean [expr { [dict get $means slow] * 1e12 }]
 # Allowed delay, and the groups by leaf net.
 set groups {}
 set refused 0
@@ -198,14 +222,24 @@ dict for {name delay} $wanted {
   set leaf [[$inst findITerm CLK] getNet]
   dict lappend groups [$leaf getName] [list $inst $delay $allowed]
 }
-set stage_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+# Each leaf's registers are taken in groups of at most 8, in order along x,
+# so that one stage drives a small cluster. A stage is a BUFx2 for up to 4
+# registers and a BUFx4 above.
 set skew_cells {}
 set skew_report {}
+set chunks {}
 dict for {leaf members} $groups {
+  set members [lsort -command gju_eco_by_x $members]
+  for { set first 0 } { $first < [llength $members] } { incr first 8 } {
+    lappend chunks $leaf [lrange $members $first [expr { $first + 7 }]]
+  }
+}
+foreach {leaf members} $chunks {
   set target [tcl::mathfunc::max {*}[lmap member $members { lindex $member 1 }]]
   set limit [tcl::mathfunc::min {*}[lmap member $members { lindex $member 2 }]]
   set target [expr { min($target, $limit) }]
   set insts [lmap member $members { lindex $member 0 }]
+  set stage_master [[ord::get_db] findMaster [expr { [llength $insts] > 4 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L" }]]
   set x [expr { round([tcl::mathop::+ {*}[lmap inst $insts { lindex [$inst getLocation] 0 }]] / double([llength $insts])) }]
   set y [expr { round([tcl::mathop::+ {*}[lmap inst $insts { lindex [$inst getLocation] 1 }]] / double([llength $insts])) }]
   set before [gju_eco_clock_arrival [lindex $insts 0]]
@@ -239,8 +273,9 @@ dict for {leaf members} $groups {
 }
 set report [open $eco_report a]
 puts $report "Clock delays: $setup_wanted registers failing setup, $port_wanted port registers more than $port_early ps\
-  before the port mean of [format %.1f $port_mean] ps ([dict size $port_regs] registers), $refused kept their clock,\
-  [dict size $groups] leaves with [llength $skew_cells] delay buffers"
+  before the mean clock arrival of [format %.1f $port_mean] ps at slow ([dict size $port_regs] port registers,\
+  farthest [format %.1f $port_worst] ps, $port_late more than $port_early ps after), $refused kept their clock,\
+  [dict size $groups] leaves, [expr { [llength $chunks] / 2 }] groups, [llength $skew_cells] delay buffers"
 foreach line $skew_report {
   puts $report "  $line"
 }
