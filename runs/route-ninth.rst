@@ -1,0 +1,67 @@
+Ninth run: the eighth run's flow on a new machine, fourth ECO stage
+==================================================================
+
+The machine was replaced after the eighth run, and ``build/`` started empty. ``make finish`` rebuilt the base
+database from 19:25 UTC at ``d95aa74``, whose flow inputs up to routing are those of the eighth run (``git diff
+7885941`` touches only the ECO stage and the views). Every stage repeated the eighth run's figures at the same thread
+counts, so the base database is the eighth run's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Stage
+     - Time on this machine
+     - Figures, as in the eighth run
+   * - Synthesis, 4 threads
+     - 4.5 min
+     -
+   * - Floorplan and placement, 4 threads
+     - 12 min
+     -
+   * - Clock tree and its repair, 8 threads
+     - 35 min
+     - repair at -74.8 ps at its iteration 2,072
+   * - Global routing and its repair, 12 threads
+     - 37 min
+     - 1,565 buffers on 694 nets, setup -29.8 ps on 546 endpoints, 247 hold buffers, no overflow
+   * - Detailed routing, 14 threads
+     - 53.5 min, peak 49.0 GB
+     - 48,448, 6,099, 3,930, 135, 4, 1, 0 violations
+
+The base database is complete at 22:07 UTC, 2 h 42 min after synthesis started. Sign-off's parasitics check extracted
+it for the ECO stage.
+
+ECO stage, fourth version
+-------------------------
+
+Three changes went into the stage before it ran (``c966145``):
+
+- The clock session measures port registers as the port constraints do: each register's latency midway between its
+  early and late arrival, against the mean of all registers of ``clk`` (``at_mean_arrival``). The third run had
+  compared late arrivals with the port registers' own mean, so it found only a clock gate early
+  (``u_result.output_gate``) and left ``u_input.skid_rows[61]`` 54.4 ps before sign-off's mean. Registers more than
+  40 ps early are delayed in groups of up to 8 behind one ``BUFx2`` (up to 4 registers) or ``BUFx4``.
+- Failing setup registers are delayed to +15 ps of slack instead of +8 ps.
+- The repair sizes setup to +10 ps instead of 0, since the third run's own figure of 0.0 ps came out at -9.7 ps once
+  routed and extracted.
+
+The clock session on the base database read::
+
+    Clock: 38 leaf nets with a clock pin over 55.0 ps at the slow corner, 18 split
+    Clock delays: 90 registers failing setup, 256 port registers more than 40.0 ps before the mean clock arrival of
+    406.7 ps at slow (902 port registers, farthest 53.8 ps, 0 more than 40.0 ps after), 3 kept their clock,
+    50 leaves, 76 groups, 91 delay buffers
+
+The mean of 406.7 ps and the farthest register at 53.8 ps agree with sign-off's figures on the third database (407.5
+and 54.4 ps). The early registers are the input skid buffer's (``u_input.skid_clk``), 17 to 22 ps wanted, 19 to 30 ps
+added by one stage each. The two ``first_segment_select`` registers of lane 1 whose own launched paths fail keep their
+clock (-10.4 and -37.3 ps allowed), so the repair started at -16.3 ps on 22 endpoints, as in the third run. The
+setup repair reached +10.2 ps by its own figures with 33 cells resized.
+
+A first attempt also raised the hold margin to 15 ps (``6f8f31b``). The hold repair then found 5,343 endpoints below
+the margin, inserted 1,866 buffers in 3,000 iterations without ending, and stayed at -17.1 ps on a level-B slot's
+scan input (``u_level_b.u_buffer.g_slot[6].data[85]/SI``). That path has 46 ps of skew at FF between two leaves of
+the slot's clock (``clkbuf_4_4_0`` and ``clkbuf_4_0_0``, the latter 59 ps for 12 sinks), and the third run had
+repaired it with a 10 ps margin. We stopped the stage in the repair at 22:53 UTC and ran it again with the 10 ps
+margin (``6a131e6``).
