@@ -10,8 +10,9 @@ Rows 21 to 28 are the design changes made after the RTL freeze at ``b13906f`` an
 failing cases come from that run or from the fifth run, and their fixes are in the RTL, constraints and flow scripts.
 "The whole run" is ``make signoff SIGNOFF_FLAGS=--record`` started at ``8b9eb9e`` on the frozen RTL
 (``runs/route-fourth.rst``), and bench figures below are from it. The fifth run took the fixes of rows 21 to 25 from
-synthesis to global routing only (``runs/route-fifth.rst``). No database built since the whole run has been through
-detailed routing or sign-off.
+synthesis to global routing only (``runs/route-fifth.rst``). The eighth run was the first to be routed without a
+violation and to go through sign-off on its ECO database (``runs/route-eighth.rst``), and the ninth run rebuilt it on
+a new machine with a revised ECO stage (``runs/route-ninth.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -65,3 +65,69 @@ scan input (``u_level_b.u_buffer.g_slot[6].data[85]/SI``). That path has 46 ps o
 the slot's clock (``clkbuf_4_4_0`` and ``clkbuf_4_0_0``, the latter 59 ps for 12 sinks), and the third run had
 repaired it with a 10 ps margin. We stopped the stage in the repair at 22:53 UTC and ran it again with the 10 ps
 margin (``6a131e6``).
+
+The second attempt started at 22:55 UTC. Its repair read (SPEF of sign-off on untouched nets, global-route estimates on
+the changed ones)::
+
+    repaired slow  setup WNS       5.0 ps  failing endpoints      0
+    repaired slow  hold  WNS      12.0 ps  failing endpoints      0
+    repaired fast  hold  WNS      10.0 ps  failing endpoints      0
+    Repair: 1672 cells added, 28 resized, 0 removed, 5517 nets to route
+
+The setup repair reached +10.2 ps with 33 cells resized, and the 653 hold buffers that followed took 5 ps of it back.
+The router took 45 min 32 s at 14 threads over 135,184 nets (49,120, 6,428, 4,261, 110, 9, 0 violations; peak
+47.8 GB), and the database was complete at 00:15 UTC. After routing, with OpenROAD's extraction::
+
+    after  slow  setup WNS     -10.9 ps  failing endpoints      4
+    after  slow  hold  WNS      11.1 ps  failing endpoints      0
+    after  fast  setup WNS     225.2 ps  failing endpoints      0
+    after  fast  hold  WNS      -1.6 ps  failing endpoints      5
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - After routing (OpenROAD's extraction)
+     - Third ECO run (``779b2d8``)
+     - This run (``6a131e6``)
+     - Repair's own figure, this run
+   * - Setup at SS
+     - -9.7 ps, 12 endpoints
+     - -10.9 ps, 4 endpoints
+     - +5.0 ps
+   * - Hold at FF
+     - -0.1 ps, 1 endpoint
+     - -1.6 ps, 5 endpoints
+     - +10.0 ps
+
+The larger margins did not carry through routing. Between the repair's figures and the routed, extracted result the
+stage lost 15.9 ps of setup and 11.6 ps of hold, against 9.7 and 10.1 ps in the third run. The loss grows with what
+the repair changes, so a further margin would buy little. The stage needs a second repair on its own routed and
+extracted database, with only the touched nets routed again, where the estimates cover a few nets instead of
+thousands. That step has not been written or run.
+
+Probe: a second repair against the stage's own extraction
+---------------------------------------------------------
+
+A probe script outside the repository loaded the ECO database with OpenROAD's SPEF of it (the one behind the "after"
+figures above), repaired setup to 3 ps and hold to 3 ps by sizing and buffering, routed only the nets it touched,
+and was to extract again. It read, before and after the repair::
+
+    before   slow  setup WNS     -10.9 ps  failing endpoints      4
+        g_lane[0].u_lane.u_heads.list_held[16]$_DFF_P_/D -10.9
+        g_lane[0].u_lane.u_heads.g_compare[0].field[12]$_DFF_P_/D -1.3
+    before   fast  hold  WNS      -1.6 ps  failing endpoints      5
+        u_input.skid_rows[39]$_DFF_P_/D -1.6
+    repaired slow  setup WNS       3.6 ps  failing endpoints      0
+    repaired fast  hold  WNS       3.2 ps  failing endpoints      0
+    Repair: 13 cells added, 1 resized, 32 nets touched, 205 nets to route
+
+The setup repair claimed 14.5 ps from one resized cell and the 178 nets of the failing paths, whose wiring it had
+removed and whose extracted values the global-route estimate replaced. That is the stage's error in small: every net
+that the repair touches is timed by an estimate that is more optimistic than the extraction, and the error is paid
+once the nets are routed. The hold misses that OpenROAD's extraction showed are input paths into the skid registers
+that the clock session had delayed.
+
+The probe ran beside the sign-off run below at four threads. Its detailed routing of the 205 nets built the whole
+design's routing data, grew to 38 GB in its first iteration and was killed by the kernel for want of memory, so it
+gives no routed figures. Sign-off went on.
