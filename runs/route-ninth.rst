@@ -122,10 +122,10 @@ and was to extract again. It read, before and after the repair::
     repaired fast  hold  WNS       3.2 ps  failing endpoints      0
     Repair: 13 cells added, 1 resized, 32 nets touched, 205 nets to route
 
-The setup repair claimed 14.5 ps from one resized cell and the 178 nets of the failing paths, whose wiring it had
-removed and whose extracted values the global-route estimate replaced. That is the stage's error in small: every net
-that the repair touches is timed by an estimate that is more optimistic than the extraction, and the error is paid
-once the nets are routed. The hold misses that OpenROAD's extraction showed are input paths into the skid registers
+The setup repair resized one cell and swapped pins on two, and by its own figures gained 14.5 ps. A gain of that size
+from so few changes is most likely the estimate itself: a net whose cell the repair changes is timed from then on by
+the global-route estimate instead of the extraction. If so, that is the stage's error in small, paid once the nets are
+routed. We have not yet compared the estimate with the extraction net by net to show it. The hold misses that OpenROAD's extraction showed are input paths into the skid registers
 that the clock session had delayed.
 
 The probe ran beside the sign-off run below at four threads. Its detailed routing of the 205 nets built the whole
