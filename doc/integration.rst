@@ -130,10 +130,11 @@ propagated clocks, ideal inputs and no derate or uncertainty on either side (``f
 ``res_valid``, ``res_last``, ``probe_ready`` and ``dim_ready``. The figures are taken from the ``clk`` pin, as the
 models state them, and show how far a top level that reads the models lands from flat timing.
 
-On the third ECO database (``runs/route-eighth.rst``) the models matched every input's setup and hold requirement
-to 0.0 ps. At slow the latest clock-to-output was within 14.4 ps of flat timing, but the models give the same figure
-as the earliest, which was up to 198.9 ps later than flat timing (``probe_ready``). The record quotes no other
-corner. The typical and fast models were built and read back, but their match to flat timing is not recorded.
+On the ninth run's ECO database (``runs/route-ninth.rst``, ``make views`` at ``06bbd51``) the models matched every
+input's setup and hold requirement to 0.0 ps at all three corners. The latest clock-to-output was within 14.5 ps of
+flat timing at slow, 9.3 ps at typical and 6.8 ps at fast. The models give the same figure as the earliest, which was
+up to 197.5 ps (slow), 148.1 ps (typical) and 119.2 ps (fast) later than flat timing, each on ``probe_ready``. The
+third ECO database of the eighth run gave 0.0, 14.4 and 198.9 ps at slow (``runs/route-eighth.rst``).
 
 The setup and hold margins at the ports against the budgets above are read from the Liberty models that
 ``make views`` builds. No run has quoted them yet.
@@ -221,8 +222,9 @@ Keep-outs and layers
 --------------------
 
 - The abstract obstructs M1 to M7, so the chip routes across the block on M8 and M9 only. The obstructions do not
-  cover the whole die. On the trial database they covered 311.04 x 207.383 um from the origin
-  (``flow/views/README.rst``), and their extent on the third ECO database is not recorded.
+  cover the whole die. On the ninth run's ECO database they cover 311.04 x 208.877 um from the origin, which leaves
+  a strip 2.16 um wide on the east edge and 0.643 um on the north edge open on M1 to M7. The chip should keep its own
+  routing out of that strip.
 - Signal pins sit on the die edge: M4 on the west edge, M5 on the south edge, 0.024 um wide and 0.288 um deep. The
   chip reaches them from outside the outline.
 - The pins lie on the kit's M4 and M5 tracks only if the block is placed in R0 with its lower left corner on a
