@@ -371,3 +371,30 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      - 0 (router), 0 (deck)
      -
      - ``route-eighth.rst``
+   * - Ninth run, the eighth run's flow rebuilt on a new machine (``d95aa74``)
+     - detailed routing (7 iterations), fill, GDS
+     - -29.8 (global routing's repair), as in the eighth run
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+     - ``route-ninth.rst``
+   * - Ninth run, ECO stage with a 15 ps hold margin (``6f8f31b``)
+     - ECO repair, stopped in the hold repair
+     - -16.3 entering the repair
+     -
+     - -17.1 at FF (repair's own figure, not converging)
+     -
+     -
+     -
+     - ``route-ninth.rst``
+   * - Ninth run, ECO stage with the port measure and setup margins (``6a131e6``)
+     - ECO, fill, GDS, views; sign-off (SIGNOFF FAIL on stale pending rows, recorded)
+     - -10.9 (sign-off, SS, 4 endpoints)
+     - -0.013 (sign-off)
+     - +1.7 at FF (sign-off)
+     - 0
+     - 0 (router, sign-off routing, deck)
+     - 23,496.3 cells (sign-off)
+     - ``route-ninth.rst``

@@ -131,3 +131,40 @@ that the clock session had delayed.
 The probe ran beside the sign-off run below at four threads. Its detailed routing of the 205 nets built the whole
 design's routing data, grew to 38 GB in its first iteration and was killed by the kernel for want of memory, so it
 gives no routed figures. Sign-off went on.
+
+Sign-off on the ECO database
+----------------------------
+
+``signoff run signoff/gju.toml -D variant=eco --out build/signoff/gju -j 8 --record`` ran at ``06bbd51`` from 00:16 to
+01:24 UTC. Beside it, the steps of ``make signoff`` ran one by one on the same database (``make latency``,
+``scan-shift``, ``bist-netlist``, ``xcheck``, ``bist-rtl`` and ``views``, then ``check-targets`` on the sign-off
+report), so that they ended with it. Every one of them passed. The sign-off verdict::
+
+    SIGNOFF FAIL gju (not signed off): 26 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Result
+     - Checks and figures
+   * - pass
+     - lock, design, size, structure, bench (16 of 16), placement, coverage, crossings, equiv, lvs (7 of 7), power
+       (134.3 mW), grid, gatesim (24 of 24), parasitics, electrical (19 of 19), corners, macros, drc (3 of 3),
+       mutants, rtl, exceptions, constrained, sdc, ir (1.65%, 11.5 mV), routing (6 of 6), goals
+   * - fail, met
+     - hold, +1.7 ps at FF, +18.0 ps at SS and +10.0 ps at TT, in every mode; port skew 36.7 ps against 50 ps; clock
+       slew 49.3 ps at worst. Both checks failed only because the pending rows for hold and port skew matched nothing
+       any more.
+   * - fail, open (pending)
+     - setup -10.9 ps at SS in func and mbist, 4 of 63,481 endpoints, 13.3 ps in all (``first_segment_select[10]``
+       into ``list_held[16]`` in lane 0)
+   * - not applicable
+     - frozen, antenna, rebuilt, levels, faults, record
+
+``make check-targets`` read TARGETS PASS: 52.22% at floorplan and 55.68% after routing, SLVT 14.66% (20,727 of
+141,413 cells), 16 chains of 1,933 to 1,934 flops with every flop on a chain, latency 8 cycles, BIST 2,565 cycles.
+``make scan-shift`` shifted all 16 chains, and ``make bist-netlist`` and ``make bist-rtl`` passed their 19 cases each.
+
+The pending list now holds the setup row alone, with this run's figures. Hold and port skew are closed on this
+database. The run is recorded as it ended, SIGNOFF FAIL, and no sign-off has run with the new list.

@@ -17,17 +17,17 @@ gju,bench_period_table_above_512,766
 gju,bench_run_cycles,511.94
 gju,bench_steady_end_ns,11524
 gju,bench_steady_start_ns,3333
-gju,cell_area_um2,23476.1
+gju,cell_area_um2,23496.3
 gju,core_area_um2,63382.2
 gju,die_area_um2,65621.7
 gju,excepted_endpoints,3670
 gju,exceptions,13
-gju,hold_slack_ns,-5.4e-05
+gju,hold_slack_ns,0.001729
 gju,lane_cycles_per_run,1023.88
 gju,max_delays_ns,2.5
 gju,period_ns,1
-gju,power_mw,134.262
-gju,setup_slack_ns,-0.009662
+gju,power_mw,134.336
+gju,setup_slack_ns,-0.010947
 gju,synth_cells,126321
 gju,timed_endpoints,191197
-gju,wire_length_um,1.38531e+06
+gju,wire_length_um,1.38615e+06
