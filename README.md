@@ -5,42 +5,39 @@ probe rows into runs of 1,024 rows, joins each run against a sorted dimension ta
 minimum and maximum of the probe values for every matched key. It is one flat ASAP7 block at 1.0 GHz with 16
 single-port run-store SRAMs, two 1R1W staging SRAMs, memory BIST and 16 scan chains, built with two sort lanes.
 
-![Routed block, third ECO database of the eighth run](runs/gju_final.png)
+![Routed block, ECO database of the ninth run](runs/gju_final.png)
 
 The block is **not signed off**. The last recorded sign-off run, `signoff run signoff/gju.toml -D variant=eco
---record` at commit `7254d42` on the third ECO database of the eighth run (`runs/route-eighth.rst`), ended
-**SIGNOFF OPEN**: 26 checks passed, routing (the router's checker afresh, no open or short), the kit's DRC deck, LVS,
-IR drop, slew and clock slew among them, and the only failures are the three listed in `signoff/pending`: setup
-9.7 ps short at SS on 12 endpoints of the lane head arrays, hold 0.05 ps short at FF on one endpoint, and port skew
-54.4 ps against 50 ps on one input register. `make scan-shift` and `make bist-netlist` passed on the same database,
-and `make views` built and read back every hand-off view from it. The run before it, `make signoff
-SIGNOFF_FLAGS=--record` at `09ce988` on the second ECO database, ended SIGNOFF FAIL (25 passed), and the project's
-own checks (`make check-targets`, `scan-shift`, `bist-netlist`, `xcheck`, `bist-rtl`) passed in that run.
+--record` at commit `06bbd51` on the ECO database of the ninth run (`runs/route-ninth.rst`), ended **SIGNOFF FAIL**
+with 26 checks passed, routing, the kit's DRC deck, LVS, IR drop and every netlist and logic check among them. Hold
+and port skew were met in that run, and their checks failed only because their pending rows matched nothing any more;
+those rows are now removed. The one target missed is setup, 10.9 ps short at SS on 4 endpoints of lane 0's head
+array, the only row left in `signoff/pending`. No sign-off has run with that list yet. The steps of `make signoff`
+(`make latency`, `check-targets`, `scan-shift`, `bist-netlist`, `xcheck`, `bist-rtl` and `views`) ran one by one
+beside the sign-off command on the same database and all passed.
 
 ## Targets and results
 
-Rows marked "sign-off" come from the recorded run at `7254d42` on the third ECO database (`runs/signoff.csv`,
-`runs/route-eighth.rst`); `make check-targets` and `make latency` ran in the `make signoff` run at `09ce988` on the
-second ECO database. Both databases
-come from the same base database (flow inputs at `7885941` up to routing); `make scan-shift` and `make bist-netlist`
-also passed on the third one.
+Rows marked "sign-off" come from the recorded run at `06bbd51` (`runs/signoff.csv`, `runs/route-ninth.rst`), and the
+others from the project's checks on the same database. The ninth run rebuilt the eighth run's base database on a new
+machine from an empty `build/`, with the same figures at every stage, and then ran the revised ECO stage on it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, SS, 5% OCV, 30 ps uncertainty | 1.0 ns | WNS -9.7 ps, 12 of 63,481 endpoints, -0.023 ns in all, extracted; not met | sign-off (slack) |
-| Hold, 8 ps uncertainty | 0 ps at SS, TT and FF | -0.05 ps at FF in every mode (1 endpoint); +17.0 ps at SS and +10.5 ps at TT in func, +10.8 ps at SS in shift; not met | sign-off (slack) |
-| Port skew, registers on port paths | within 50 ps of their mean | 54.4 ps (`u_input.skid_rows[61]`); not met | sign-off (clocks) |
-| Slew and clock slew | Liberty limits; clock pins 60 ps at TT | no pin over either limit; worst clock pin 49.1 ps | sign-off (electrical, clocks) |
+| Core clock, SS, 5% OCV, 30 ps uncertainty | 1.0 ns | WNS -10.9 ps, 4 of 63,481 endpoints, -0.013 ns in all, extracted; not met | sign-off (slack) |
+| Hold, 8 ps uncertainty | 0 ps at SS, TT and FF | +1.7 ps at FF, +10.0 ps at TT and +18.0 ps at SS, in every mode; met | sign-off (slack) |
+| Port skew, registers on port paths | within 50 ps of the mean clock arrival | 36.7 ps; met | sign-off (clocks) |
+| Slew and clock slew | Liberty limits; clock pins 60 ps at TT | no pin over either limit; worst clock pin 49.3 ps | sign-off (electrical, clocks) |
 | Throughput, cycles per run times lanes | at most 1,024 | 511.94 x 2 = 1,023.9 | sign-off (bench) |
 | Latency, level-B read address to result port | at most 10 cycles | 8 cycles less waits | `make latency` |
-| Outline | 3:2, long side south, 52% | die 313.2 x 209.52 um, core 308.88 x 205.2 um; 52.22% at floorplan, 55.53% after routing | `make check-targets` (second ECO database) |
-| SLVT share | at most 25% of cells | 14.78% (20,714 of 140,102 cells) | `make check-targets` (second ECO database) |
+| Outline | 3:2, long side south, 52% | die 313.2 x 209.52 um, core 308.88 x 205.2 um; 52.22% at floorplan, 55.68% after routing | `make check-targets` |
+| SLVT share | at most 25% of cells | 14.66% (20,727 of 141,413 cells) | `make check-targets` |
 | MBIST, March C- on 18 macros | within 20,000 cycles, fail per macro over APB | 2,565 cycles; each of the 18 macros faulted in turn is flagged by its own index only, on the RTL and on the routed netlist | sign-off (bench); `make bist-rtl`, `make bist-netlist` |
-| Scan | 16 chains within two flops | 16 chains of 1,933 to 1,934 flops, every one shifted on the routed netlist | `make check-targets`; `make scan-shift` |
+| Scan | 16 chains within two flops | 16 chains of 1,933 to 1,934 flops, every flop on a chain, every chain shifted on the routed netlist | `make check-targets`; `make scan-shift` |
 | Coverage | lines and branches at least 90% | lines 100.0%, branches 99.8% | sign-off (coverage) |
 | Static IR drop | at most 2.5% per rail | 1.65% (11.5 mV) at 134.3 mW on the bench workload; an estimate, since the SRAMs' power is what their typical-only Liberty states | sign-off (ir, power) |
 | Signal layers | M2 to M7 | M2 to M7; 0 router violations, 0 deck violations beyond the kit's stock markers | sign-off (routing, drc); `make check-targets` |
-| Cells | planned at the measured size (`doc/spec.rst`); the requirements estimated about 48,000 placed | 126,321 after synthesis, 141,155 placed after the ECO stage | sign-off (size, placement) |
+| Cells | planned at the measured size (`doc/spec.rst`); the requirements estimated about 48,000 placed | 126,321 after synthesis, 141,413 placed after the ECO stage | sign-off (size, placement) |
 
 Timing figures with the SRAMs on a path rest on their typical-only Liberty and are estimates.
 
@@ -60,36 +57,34 @@ from synthesis to GDS on the designed floorplan, scan stitching, the clock tree,
 budget (`doc/floorplan.rst`), the ECO stage on the routed database (`make eco`: clock leaf splits and delays, repair
 against sign-off's parasitics, every net routed again), and the project's own checks (targets, latency, scan shift,
 BIST fault simulation, four-state reset check). On the ECO database sign-off passes routing, the DRC deck, LVS, IR
-drop, slew, clock slew and every netlist and logic check. The kit has no antenna rules, so the antenna check does
-not apply.
+drop, slew, clock slew, hold, port skew and every netlist and logic check. The kit has no antenna rules, so the
+antenna check does not apply.
 
-Open, each with its figure and cause in `signoff/pending`:
+Open, with its figure and cause in `signoff/pending`:
 
-- Setup, 9.7 ps at SS on 12 endpoints in the lane head arrays (`first_segment_select` into `list_held`, and
-  `g_compare` fields into `out_row`). The ECO stage's clock delays (`779b2d8`) took the worst from -32.7 ps; sizing
-  on the routed database gained nothing once the changed nets were routed (`runs/route-eighth.rst`). The RTL change
-  that the design review asks for (its item 6) has not been made.
-- Hold, 0.05 ps at FF on one endpoint, after a repair to 10 ps and a full reroute.
-- Port skew, 54.4 ps against 50 ps on `u_input.skid_rows[61]`, clocked at 353.1 ps against the mean of 407.5 ps.
-  The stage's delay for early port registers did not move that register's clock; why has not been read.
+- Setup, 10.9 ps at SS on 4 endpoints in lane 0's head array (`first_segment_select[10]` into `list_held[16]`, and
+  into `g_compare[0]` fields). The ECO stage's clock delays cannot move a select register that both captures and
+  launches failing paths, and its repair's estimates of the nets it changes lose 10 to 16 ps once they are routed
+  (`runs/route-ninth.rst`). The head array's RTL change that design review rows 21 and 34 point to has not been made.
 
 No release has been made: release 1.0 waits for a closure run of `make signoff SIGNOFF_FLAGS=--record` from a
-clean clone.
+clean clone. The ninth run's sign-off ran its steps one by one, not as one `make signoff`, and its base database was
+built by `make finish` at `d95aa74`, whose flow inputs up to routing are those of `06bbd51`.
 
 Also open: the clock tree is still the tool's H-tree, not the designed trunk of `flow/clock_tree.tcl`
 (`runs/clock-second.rst`), and the SRAM clock pins lag their registers by up to 49 ps where the plan wants a lead
-(`make clock-report`, eighth run); the band under level B is spread by the placement density alone. `make views` built and read back every hand-off
-view on the third ECO database; its Liberty models give the latest clock-to-output as the earliest as well, up to
-198.9 ps above flat timing at SS (`probe_ready`), which would hide hold at a top. The block is flat, so flat timing across a hierarchy does not
-apply.
+(`make clock-report`, eighth run); the band under level B is spread by the placement density alone. `make views`
+built and read back every hand-off view on the ninth run's ECO database. Its Liberty models give the latest
+clock-to-output as the earliest as well, up to 197.5 ps above flat timing at slow (`probe_ready`), which would hide
+hold at a top, and the abstract's obstructions stop 2.16 um short of the east edge and 0.643 um short of the north
+edge (`flow/views/README.rst`). The block is flat, so flat timing across a hierarchy does not apply.
 
 Known weaknesses of the checks: three mutants survive, none with a bench test. `make proofs` (outside CI) proves on
 the smallest module that two of them cannot change a result (95 in the beat buffer's idle flag, 14 in the reducer's
 beat maximum while `test_mode` is low). Both proofs start from a state of zeros, and the step from the reducer to
 `res_data` is read from the RTL, not proved. Survivor 4, in the merge tree root's compare, stays a listed miss
 (`runs/survivors.rst`). The DRC deck runs on the windows that sign-off draws (135 of 672), not on the whole die.
-`make -n signoff` runs the sign-off command, because it shares a recipe line with sub-makes. `make views` starts the
-ECO stage when that stage is out of date, instead of failing on a missing database.
+`make -n signoff` runs the sign-off command, because it shares a recipe line with sub-makes.
 
 ## Building
 
