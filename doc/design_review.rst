@@ -319,3 +319,14 @@ a new machine with a revised ECO stage (``runs/route-ninth.rst``).
        on 34 leaves. Sign-off at ``7254d42`` on the routed result (SIGNOFF OPEN, recorded) read setup at -9.7 ps on
        12 endpoints instead of -32.7 ps, hold at -0.05 ps on one, and port skew unchanged at 54.4 ps on the same
        register, whose clock the delay did not move (``runs/route-eighth.rst``).
+   * - 35
+     - Port registers were measured against their own mean with late arrivals, so the ECO stage left
+       ``u_input.skid_rows[61]`` 54.4 ps before the mean clock arrival that the port budgets count from, and an
+       input register on a port path missed the 50 ps bound.
+     - minor
+     - The clock session takes each port register's latency midway between early and late arrival and compares it
+       with the mean of all registers of ``clk``, as the port constraints do, and delays registers more than 40 ps
+       early (``c966145``).
+     - On the ninth run it found 256 skid registers early (worst 53.8 ps) and delayed them by 19 to 30 ps. Sign-off
+       at ``06bbd51`` read port skew at 36.7 ps and hold at +1.7 ps at FF (``runs/route-ninth.rst``).
+
