@@ -186,9 +186,9 @@ ci-check-floorplan:
 	FLOW_GLOBAL=1 FLOW_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # PROJECT CHECKS
-# The final database is the ECO stage's (flow/eco.mk), on top of the routed
-# base database.
-FINAL_VARIANT = eco
+# The final database is the threshold-voltage ECO's (flow/vt.mk), on top of
+# the ECO stage's (flow/eco.mk), on top of the routed base database.
+FINAL_VARIANT = vt
 FINAL_RESULTS = $(FLOW_WORK)/results/asap7/gju/$(FINAL_VARIANT)
 include checks/targets.mk
 include checks/gatesim.mk
@@ -196,6 +196,7 @@ include checks/bist.mk
 include checks/proofs.mk
 include flow/views.mk
 include flow/eco.mk
+include flow/vt.mk
 
 # SIGN-OFF
 # Rebuilds every result that is out of date, runs the sign-off command on the
@@ -208,7 +209,7 @@ SIGNOFF_FLAGS ?=
 FINAL_CHECKS = ODB=$(FINAL_RESULTS)/6_final.odb FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
   NETLIST=$(FINAL_RESULTS)/6_final.v VIEWS_ODB=$(FINAL_RESULTS)/6_final.odb VIEWS_GDS=$(FINAL_RESULTS)/6_final.gds
 .PHONY: signoff
-signoff: eco latency
+signoff: vt latency
 	@failed=0; \
 	signoff run signoff/gju.toml -D variant=$(FINAL_VARIANT) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) --no-print-directory check-targets $(FINAL_CHECKS) BENCH_REPORT=$(SIGNOFF_OUT)/report.json || failed=1; \
