@@ -12,7 +12,8 @@ failing cases come from that run or from the fifth run, and their fixes are in t
 (``runs/route-fourth.rst``), and bench figures below are from it. The fifth run took the fixes of rows 21 to 25 from
 synthesis to global routing only (``runs/route-fifth.rst``). The eighth run was the first to be routed without a
 violation and to go through sign-off on its ECO database (``runs/route-eighth.rst``), and the ninth run rebuilt it on
-a new machine with a revised ECO stage (``runs/route-ninth.rst``).
+a new machine with a revised ECO stage (``runs/route-ninth.rst``). A threshold-voltage ECO on the ninth run's database
+then closed setup, and its sign-off at ``27b483c`` passed (``runs/vt-eco.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -330,3 +331,14 @@ a new machine with a revised ECO stage (``runs/route-ninth.rst``).
      - On the ninth run it found 256 skid registers early (worst 53.8 ps) and delayed them by 19 to 30 ps. Sign-off
        at ``06bbd51`` read port skew at 36.7 ps and hold at +1.7 ps at FF (``runs/route-ninth.rst``).
 
+   * - 36
+     - The ECO stage's repair times the nets it reroutes by global-route estimates, so on the ninth run the routed
+       database missed setup by 10.9 ps at SS on 4 head-array endpoints of lane 0 after the repair's own figure of
+       +5.0 ps, and wider margins made the repair change more and lose more.
+     - serious
+     - A stage after the ECO times the routed database against sign-off's parasitics and swaps the logic cells on
+       setup paths within 5 ps to their SLVT twins, which keep footprint and pins, so nothing is rerouted
+       (``make vt``, ``27b483c``). The head array's RTL is unchanged.
+     - On the ninth run's ECO database it swapped 27 cells. ``make signoff SIGNOFF_FLAGS=--record`` at ``27b483c``
+       ended SIGNOFF PASS with setup at +0.33 ps (an input port path) and +5.5 ps on internal paths
+       (``runs/vt-eco.rst``).

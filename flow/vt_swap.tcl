@@ -1,22 +1,3 @@
-# THRESHOLD-VOLTAGE ECO ON THE ROUTED DATABASE
-# The ECO stage's database (flow/eco.tcl) is timed against sign-off's
-# parasitics of that same database, and the logic cells on the setup paths
-# within the margin are swapped to their SLVT twins. A twin has the same
-# footprint, pins and pin shapes as the cell it replaces, so no cell moves and
-# no wire changes: the parasitics that the swaps are judged with stay those of
-# the layout, and the stage's figures need no routing estimate. Registers,
-# clock cells and cells on the clock network are left alone.
-#
-# The ECO stage itself repairs by sizing and buffering, which moves cells and
-# reroutes nets; its own figures then rest on global-route estimates of those
-# nets. On the ninth run they were 15.9 ps optimistic for setup, and the routed
-# block missed setup by 10.9 ps on 4 endpoints (runs/route-ninth.rst).
-#
-# Inputs: ECO_ODB, the routed database; ECO_SPEF_SLOW and ECO_SPEF_FAST,
-# sign-off's parasitics of it. VT_SETUP_MARGIN (ps, 5 unless set) is the setup
-# slack that the swaps aim at; VT_HOLD_MARGIN (ps, 5 unless set) is the hold
-# slack under which no swap may lower a path's hold slack.
-
 # INPUTS
 set spef_files {}
 foreach corner $::env(CORNERS) {
@@ -29,6 +10,8 @@ foreach corner $::env(CORNERS) {
 if { ![file isfile $::env(ECO_ODB)] } {
   error "VT: $::env(ECO_ODB) is missing"
 }
+# Setup slack that the swaps aim at, and the hold slack under which no swap
+# may lower a path's hold slack, both in ps.
 set setup_margin 5
 if { [info exists ::env(VT_SETUP_MARGIN)] } {
   set setup_margin $::env(VT_SETUP_MARGIN)
@@ -172,11 +155,12 @@ proc vt_hold_through { name } {
 }
 
 # SWAPS
-# Each round swaps every candidate on the paths still within the setup
-# margin, then takes back any swap that left a path through the cell with less
-# hold slack than before and under the hold margin; a cell taken back is not
-# tried again. Rounds end when no path is within the margin or no candidate is
-# left.
+# An SLVT twin has the footprint, pins and pin shapes of the cell it replaces,
+# so no cell moves, no wire changes, and sign-off's parasitics still describe
+# the layout after the swaps. Each round swaps every candidate on the paths
+# still within the setup margin, then takes back any swap that left a path
+# through the cell under the hold margin with less hold slack than before. A
+# cell taken back is not tried again.
 set swapped {}
 set banned {}
 set rounds 0

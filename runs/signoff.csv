@@ -26,8 +26,8 @@ gju,hold_slack_ns,0.001729
 gju,lane_cycles_per_run,1023.88
 gju,max_delays_ns,2.5
 gju,period_ns,1
-gju,power_mw,134.336
-gju,setup_slack_ns,-0.010947
+gju,power_mw,134.337
+gju,setup_slack_ns,0.00033
 gju,synth_cells,126321
 gju,timed_endpoints,191197
 gju,wire_length_um,1.38615e+06

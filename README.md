@@ -5,39 +5,38 @@ probe rows into runs of 1,024 rows, joins each run against a sorted dimension ta
 minimum and maximum of the probe values for every matched key. It is one flat ASAP7 block at 1.0 GHz with 16
 single-port run-store SRAMs, two 1R1W staging SRAMs, memory BIST and 16 scan chains, built with two sort lanes.
 
-![Routed block, ECO database of the ninth run](runs/gju_final.png)
+![Routed block, threshold-voltage ECO database of the ninth run](runs/gju_final.png)
 
-The block is **not signed off**. The last recorded sign-off run, `signoff run signoff/gju.toml -D variant=eco
---record` at commit `06bbd51` on the ECO database of the ninth run (`runs/route-ninth.rst`), ended **SIGNOFF FAIL**
-with 26 checks passed, routing, the kit's DRC deck, LVS, IR drop and every netlist and logic check among them. Hold
-and port skew were met in that run, and their checks failed only because their pending rows matched nothing any more;
-those rows are now removed. The one target missed is setup, 10.9 ps short at SS on 4 endpoints of lane 0's head
-array, the only row left in `signoff/pending`. No sign-off has run with that list yet. The steps of `make signoff`
-(`make latency`, `check-targets`, `scan-shift`, `bist-netlist`, `xcheck`, `bist-rtl` and `views`) ran one by one
-beside the sign-off command on the same database and all passed.
+The block passes sign-off. `make signoff SIGNOFF_FLAGS=--record` at commit `27b483c` ran `signoff run
+signoff/gju.toml -D variant=vt` on the ninth run's database after its ECO stage and its threshold-voltage ECO
+(`runs/vt-eco.rst`), and it ended **SIGNOFF PASS** with 28 checks passed, none pending. The project's own checks in
+the same `make signoff` (`check-targets`, `scan-shift`, `bist-netlist`, `xcheck`, `bist-rtl` and `views`) passed on
+the same database. That run reused an existing build folder, so release 1.0, which needs the same run from a clean
+clone, has not been made.
 
 ## Targets and results
 
-Rows marked "sign-off" come from the recorded run at `06bbd51` (`runs/signoff.csv`, `runs/route-ninth.rst`), and the
-others from the project's checks on the same database. The ninth run rebuilt the eighth run's base database on a new
-machine from an empty `build/`, with the same figures at every stage, and then ran the revised ECO stage on it.
+Rows marked "sign-off" come from the recorded run at `27b483c` (`runs/signoff.csv`, `runs/vt-eco.rst`), and the
+others from the project's checks in the same `make signoff`. The database is the ninth run's: the eighth run's base
+database rebuilt on a new machine from an empty `build/` with the same figures at every stage
+(`runs/route-ninth.rst`), its ECO stage, and 27 cells swapped to SLVT by the threshold-voltage ECO.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, SS, 5% OCV, 30 ps uncertainty | 1.0 ns | WNS -10.9 ps, 4 of 63,481 endpoints, -0.013 ns in all, extracted; not met | sign-off (slack) |
+| Core clock, SS, 5% OCV, 30 ps uncertainty | 1.0 ns | WNS +0.33 ps (an input port path), internal paths +5.5 ps, extracted; met | sign-off (slack) |
 | Hold, 8 ps uncertainty | 0 ps at SS, TT and FF | +1.7 ps at FF, +10.0 ps at TT and +18.0 ps at SS, in every mode; met | sign-off (slack) |
 | Port skew, registers on port paths | within 50 ps of the mean clock arrival | 36.7 ps; met | sign-off (clocks) |
 | Slew and clock slew | Liberty limits; clock pins 60 ps at TT | no pin over either limit; worst clock pin 49.3 ps | sign-off (electrical, clocks) |
 | Throughput, cycles per run times lanes | at most 1,024 | 511.94 x 2 = 1,023.9 | sign-off (bench) |
 | Latency, level-B read address to result port | at most 10 cycles | 8 cycles less waits | `make latency` |
 | Outline | 3:2, long side south, 52% | die 313.2 x 209.52 um, core 308.88 x 205.2 um; 52.22% at floorplan, 55.68% after routing | `make check-targets` |
-| SLVT share | at most 25% of cells | 14.66% (20,727 of 141,413 cells) | `make check-targets` |
+| SLVT share | at most 25% of cells | 14.68% (20,754 of 141,413 cells) | `make check-targets` |
 | MBIST, March C- on 18 macros | within 20,000 cycles, fail per macro over APB | 2,565 cycles; each of the 18 macros faulted in turn is flagged by its own index only, on the RTL and on the routed netlist | sign-off (bench); `make bist-rtl`, `make bist-netlist` |
 | Scan | 16 chains within two flops | 16 chains of 1,933 to 1,934 flops, every flop on a chain, every chain shifted on the routed netlist | `make check-targets`; `make scan-shift` |
 | Coverage | lines and branches at least 90% | lines 100.0%, branches 99.8% | sign-off (coverage) |
 | Static IR drop | at most 2.5% per rail | 1.65% (11.5 mV) at 134.3 mW on the bench workload; an estimate, since the SRAMs' power is what their typical-only Liberty states | sign-off (ir, power) |
 | Signal layers | M2 to M7 | M2 to M7; 0 router violations, 0 deck violations beyond the kit's stock markers | sign-off (routing, drc); `make check-targets` |
-| Cells | planned at the measured size (`doc/spec.rst`); the requirements estimated about 48,000 placed | 126,321 after synthesis, 141,413 placed after the ECO stage | sign-off (size, placement) |
+| Cells | planned at the measured size (`doc/spec.rst`); the requirements estimated about 48,000 placed | 126,321 after synthesis, 141,413 placed after the ECO stages | sign-off (size, placement) |
 
 Timing figures with the SRAMs on a path rest on their typical-only Liberty and are estimates.
 
@@ -55,29 +54,28 @@ Closed: the specification and review table (`doc/`), the reference and cycle mod
 lanes with its unit benches, the top-level testbench, coverage, mutants, constraints for the three modes, the flow
 from synthesis to GDS on the designed floorplan, scan stitching, the clock tree, the power grid derived from the drop
 budget (`doc/floorplan.rst`), the ECO stage on the routed database (`make eco`: clock leaf splits and delays, repair
-against sign-off's parasitics, every net routed again), and the project's own checks (targets, latency, scan shift,
-BIST fault simulation, four-state reset check). On the ECO database sign-off passes routing, the DRC deck, LVS, IR
-drop, slew, clock slew, hold, port skew and every netlist and logic check. The kit has no antenna rules, so the
-antenna check does not apply.
+against sign-off's parasitics, every net routed again), the threshold-voltage ECO after it (`make vt`: logic cells on
+setup paths within 5 ps swapped to SLVT against sign-off's parasitics, no wire changed), and the project's own checks
+(targets, latency, scan shift, BIST fault simulation, four-state reset check). Every sign-off check passes on the
+final database, setup and hold in every mode and corner among them, and `signoff/pending` is empty. The kit has no
+antenna rules, so the antenna check does not apply.
 
-Open, with its figure and cause in `signoff/pending`:
+Open:
 
-- Setup, 10.9 ps at SS on 4 endpoints in lane 0's head array (`first_segment_select[10]` into `list_held[16]`, and
-  into `g_compare[0]` fields). The ECO stage's clock delays cannot move a select register that both captures and
-  launches failing paths, and its repair's estimates of the nets it changes lose 10 to 16 ps once they are routed
-  (`runs/route-ninth.rst`). The head array's RTL change that design review rows 21 and 34 point to has not been made.
-
-No release has been made: release 1.0 waits for a closure run of `make signoff SIGNOFF_FLAGS=--record` from a
-clean clone. The ninth run's sign-off ran its steps one by one, not as one `make signoff`, and its base database was
-built by `make finish` at `d95aa74`, whose flow inputs up to routing are those of `06bbd51`.
-
-Also open: the clock tree is still the tool's H-tree, not the designed trunk of `flow/clock_tree.tcl`
-(`runs/clock-second.rst`), and the SRAM clock pins lag their registers by up to 49 ps where the plan wants a lead
-(`make clock-report`, eighth run); the band under level B is spread by the placement density alone. `make views`
-built and read back every hand-off view on the ninth run's ECO database. Its Liberty models give the latest
-clock-to-output as the earliest as well, up to 197.5 ps above flat timing at slow (`probe_ready`), which would hide
-hold at a top, and the abstract's obstructions stop 2.16 um short of the east edge and 0.643 um short of the north
-edge (`flow/views/README.rst`). The block is flat, so flat timing across a hierarchy does not apply.
+- Release 1.0. It needs one `make signoff SIGNOFF_FLAGS=--record` from a clean clone with an empty build folder. The
+  passing run above reused a build folder whose base database was built by `make finish` at `d95aa74` (flow inputs up
+  to routing as at `27b483c`) and whose ECO stage ran at `6a131e6` (the same ECO scripts). The flow has repeated its
+  figures exactly at fixed thread counts (`runs/route-ninth.rst`), but a clean rebuild of `27b483c` has not been run.
+- Setup margin. The worst setup path is an input port path at +0.33 ps, and internal paths stand at +5.5 ps because
+  27 cells were swapped to SLVT, not because the head array's logic depth was cut. The RTL change that design review
+  rows 21 and 34 point to has not been made (`runs/vt-eco.rst`).
+- The clock tree is still the tool's H-tree, not the designed trunk of `flow/clock_tree.tcl` (`runs/clock-second.rst`),
+  and the SRAM clock pins lag their registers by up to 49 ps where the plan wants a lead (`make clock-report`, eighth
+  run). The band under level B is spread by the placement density alone.
+- Hand-off views: the Liberty models give the latest clock-to-output as the earliest as well, up to 197.5 ps above
+  flat timing at slow (`probe_ready`), which would hide hold at a top, and the abstract's obstructions stop 2.16 um
+  short of the east edge and 0.643 um short of the north edge (`flow/views/README.rst`, ninth run's ECO database).
+  The block is flat, so flat timing across a hierarchy does not apply.
 
 Known weaknesses of the checks: three mutants survive, none with a bench test. `make proofs` (outside CI) proves on
 the smallest module that two of them cannot change a result (95 in the beat buffer's idle flag, 14 in the reducer's
@@ -97,6 +95,7 @@ the stages after it need jemalloc (Debian package `libjemalloc2`), which `flow/o
     make cts grt                 # clock tree (8 threads), global routing with repair (12 threads)
     make route finish            # detailed routing in bounds, fill and GDS (14 threads, alone on the machine)
     make eco                     # ECO on the routed database: clock fixes, repair against sign-off's parasitics, routing (variant eco)
+    make vt                      # threshold-voltage ECO on the ECO database: SLVT swaps, no routing (variant vt, the final database)
     make signoff                 # rebuild what is out of date, signoff run, and the project's own checks
     make signoff SIGNOFF_FLAGS=--record    # the same, writing the run's figures to runs/signoff.csv
     make check-targets scan-shift bist-netlist latency xcheck    # the project's own checks one by one
