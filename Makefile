@@ -199,24 +199,42 @@ include flow/eco.mk
 include flow/vt.mk
 
 # SIGN-OFF
-# Rebuilds every result that is out of date, runs the sign-off command on the
-# final database in every mode, then the project's own checks. Every step
-# runs even after a failure, and the target fails if any step did.
+# Rebuilds every result that is out of date, then runs the sign-off command on
+# the final database in every mode and, beside it, the project's own checks one
+# after another, each logged to build/signoff-steps. check-targets reads the
+# sign-off report, so it comes last. Every step runs even after a failure, and
+# the target fails if any step did. Each step's start and end go to the console
+# in UTC.
 # SIGNOFF_FLAGS passes further options to the sign-off command, for example
 # --record to write the run's figures to runs/signoff.csv.
 SIGNOFF_OUT = build/signoff/gju
+SIGNOFF_STEPS = build/signoff-steps
 SIGNOFF_FLAGS ?=
 FINAL_CHECKS = ODB=$(FINAL_RESULTS)/6_final.odb FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
   NETLIST=$(FINAL_RESULTS)/6_final.v VIEWS_ODB=$(FINAL_RESULTS)/6_final.odb VIEWS_GDS=$(FINAL_RESULTS)/6_final.gds
 .PHONY: signoff
 signoff: vt latency
-	@failed=0; \
+	@rm -rf $(SIGNOFF_STEPS); mkdir -p $(SIGNOFF_STEPS); failed=0; \
+	step() { \
+	  name=$$1; shift; date -u +"make signoff: $$name from %T"; \
+	  "$$@" > $(SIGNOFF_STEPS)/$$name.log 2>&1; status=$$?; \
+	  date -u +"make signoff: $$name to %T, exit status $$status"; return $$status; \
+	}; \
+	( checks=0; \
+	  step scan-shift $(MAKE) --no-print-directory scan-shift $(FINAL_CHECKS) || checks=1; \
+	  step bist-netlist $(MAKE) --no-print-directory -j 2 bist-netlist $(FINAL_CHECKS) || checks=1; \
+	  step xcheck $(MAKE) --no-print-directory xcheck || checks=1; \
+	  step bist-rtl $(MAKE) --no-print-directory -j 3 bist-rtl || checks=1; \
+	  step views $(MAKE) --no-print-directory views $(FINAL_CHECKS) || checks=1; \
+	  exit $$checks ) & beside=$$!; \
+	date -u +"make signoff: sign-off command from %T"; \
 	signoff run signoff/gju.toml -D variant=$(FINAL_VARIANT) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || failed=1; \
-	$(MAKE) --no-print-directory check-targets $(FINAL_CHECKS) BENCH_REPORT=$(SIGNOFF_OUT)/report.json || failed=1; \
-	$(MAKE) --no-print-directory scan-shift $(FINAL_CHECKS) || failed=1; \
-	$(MAKE) --no-print-directory -j 2 bist-netlist $(FINAL_CHECKS) || failed=1; \
-	$(MAKE) --no-print-directory xcheck || failed=1; \
-	$(MAKE) --no-print-directory -j 3 bist-rtl || failed=1; \
-	$(MAKE) --no-print-directory views $(FINAL_CHECKS) || failed=1; \
+	date -u +"make signoff: sign-off command to %T"; \
+	wait $$beside || failed=1; \
+	step check-targets $(MAKE) --no-print-directory check-targets $(FINAL_CHECKS) \
+	  BENCH_REPORT=$(SIGNOFF_OUT)/report.json || failed=1; \
+	for log in scan-shift bist-netlist xcheck bist-rtl views check-targets; do \
+	  echo "== $$log"; grep -E "(PASS|FAIL)" $(SIGNOFF_STEPS)/$$log.log | tail -n 3; \
+	done; \
 	if [ $$failed -ne 0 ]; then echo "make signoff: a step failed"; fi; \
 	exit $$failed
