@@ -113,7 +113,9 @@ came out at 16 stages. Sign-off on that run's base database read shift-mode hold
 into its synchronizer; on its ECO database, after the stage's hold repair against sign-off's parasitics, shift-mode
 hold was +6.4 ps at SS and +8.8 ps at TT, and at FF -0.43 ps on three endpoints, the worst a scan input in the
 dimension staging, off the handshake
-(sign-off at ``09ce988``, ``runs/route-eighth.rst``).
+(sign-off at ``09ce988``, ``runs/route-eighth.rst``). On the ninth run's database after its threshold-voltage ECO,
+sign-off read shift-mode hold at +11.1 ps at SS, +10.0 ps at TT and +1.7 ps at FF (``27b483c``,
+``runs/vt-eco.rst``).
 
 Test controls
 -------------

@@ -170,7 +170,8 @@ about 26 periods of a 100 MHz ``pclk``.
 
 Every case of ``make bist-rtl`` read ``BIST_CYCLES`` as 2,565, twice per case in 19 cases, and so did every case of
 ``make bist-netlist`` on the synthesized netlist (``runs/bist-macros.rst``). All 19 cases of ``make bist-netlist`` also
-passed on the ECO database's netlist at ``09ce988`` (``runs/route-eighth.rst``).
+passed on the ECO database's netlist at ``09ce988`` (``runs/route-eighth.rst``), and again on the final
+netlist in the sign-off run at ``27b483c`` (``runs/vt-eco.rst``).
 
 A start while the controller runs is ignored (the register file refuses it anyway). A core reset ends a run at once.
 The controller and every collar are reset, ``bist_active`` falls, and ``cycles`` and the fail bits return to 0.
@@ -636,8 +637,8 @@ the fast round).
 Not covered here:
 
 - The cycle model and the unit benches run on RTL only. The whole-block BIST runs on netlists are recorded in
-  ``checks/gatesim/README.rst`` and ``runs/bist-macros.rst``, and the run on the ECO database's netlist (19 cases at
-  ``09ce988``) in ``runs/route-eighth.rst``.
+  ``checks/gatesim/README.rst`` and ``runs/bist-macros.rst``, and the runs on the final netlists (19 cases each at
+  ``09ce988`` and ``27b483c``) in ``runs/route-eighth.rst`` and ``runs/vt-eco.rst``.
 - The handshake is checked at one ``clk`` frequency. Its timing constraints (the maximum delay on the held buses) are
   stated above and not yet in the SDC.
 - The read-data register is clocked in every cycle, about 1,150 flops across the 18 wrappers. Gating it with the read

@@ -279,7 +279,7 @@ then closed setup, and its sign-off at ``27b483c`` passed (``runs/vt-eco.rst``).
      - On the placement of the current floorplan no chain end is gated, against 15 of 16 chains before, with at least
        155.3 ps of setup slack on every scan port (ideal clocks, ``doc/floorplan.rst``). On the eighth run's ECO database (sign-off at ``09ce988``, recorded) the port skew
        check no longer names a chain end; it fails at 53.1 ps on ``u_input.skid_rows[61]``, an input register clocked
-       early by the tree (row 34).
+       early by the tree (row 34). After row 35's fix, sign-off at ``27b483c`` read port skew at 36.7 ps.
    * - 31
      - Chain 3 starts on a ``pclk`` register. Under the crossing bound the path from ``scan_in[3]`` was timed from the
        core clock's mean arrival against a capture without latency, and the flow's setup repair after global routing
@@ -307,7 +307,8 @@ then closed setup, and its sign-off at ``27b483c`` passed (``runs/vt-eco.rst``).
      - The ECO stage's clock session splits every leaf with a register clock pin over 55 ps at SS across its longer
        side, with a twin of its buffer (``flow/eco_clock.tcl``, ``ab80ad2``).
      - On the eighth run it split 18 level-B slot leaves, and on the ECO database sign-off found no clock pin over
-       the limit, the worst at 54.6 ps (``runs/route-eighth.rst``).
+       the limit, the worst at 54.6 ps (``runs/route-eighth.rst``). Sign-off at ``27b483c`` read 49.3 ps at worst on the
+       ninth run's final database (``runs/vt-eco.rst``).
    * - 34
      - On the eighth run's ECO database the worst setup path's capture register, ``list_held[12]`` of lane 1, is
        clocked 50 ps after its launch register, and an input register 53.1 ps before the port registers' mean.
@@ -329,7 +330,8 @@ then closed setup, and its sign-off at ``27b483c`` passed (``runs/vt-eco.rst``).
        with the mean of all registers of ``clk``, as the port constraints do, and delays registers more than 40 ps
        early (``c966145``).
      - On the ninth run it found 256 skid registers early (worst 53.8 ps) and delayed them by 19 to 30 ps. Sign-off
-       at ``06bbd51`` read port skew at 36.7 ps and hold at +1.7 ps at FF (``runs/route-ninth.rst``).
+       at ``06bbd51`` read port skew at 36.7 ps and hold at +1.7 ps at FF (``runs/route-ninth.rst``), and so did
+       sign-off at ``27b483c`` after the threshold-voltage ECO (``runs/vt-eco.rst``).
 
    * - 36
      - The ECO stage's repair times the nets it reroutes by global-route estimates, so on the ninth run the routed

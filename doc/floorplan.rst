@@ -261,8 +261,8 @@ and the SRAMs draw most of the power.
 
 OpenROAD's own analysis (``flow/probe/ir.tcl``, vectorless activity at TT, 76 mW, feeds every 25 um on the M7 straps)
 set the two grids against each other on the placement of ``499bcd0``: the worst drop went from 3.86 to 5.00 mV, a
-factor of 1.30, which puts the sign-off figure near 11.7 mV (1.67%), an estimate until the next sign-off run measures
-it. The grid's vias fell from 75,542 to 29,198 on ``VDD``. With 8.64 um and no macro straps the worst drop was at the
+factor of 1.30, which put the sign-off figure near 11.7 mV (1.67%). Sign-off has since measured 11.5 mV (1.65%) on
+the routed block (``27b483c``, ``runs/vt-eco.rst``). The grid's vias fell from 75,542 to 29,198 on ``VDD``. With 8.64 um and no macro straps the worst drop was at the
 staging macros (6.55 mV), which is why the macro grid keeps its own straps.
 
 Routing layers

@@ -6,10 +6,13 @@ of 313.2 x 209.52 um with its wide buses on the south edge and its control pins 
 what the chip must provide and what it can rely on. Ports and registers are specified in ``interface.rst``, and the
 views that we hand over are built by ``make views`` (``flow/views/README.rst``).
 
-The block is not signed off yet. Figures below name the run that produced them, and most come from the eighth run
-(``runs/route-eighth.rst``). "The sign-off run" is ``signoff run signoff/gju.toml -D variant=eco --record`` at commit
-``7254d42`` on the third ECO database, which left setup, hold and port skew open. ``make views`` built every view
-below from that database and read each one back.
+The block passes sign-off. Figures below name the run that produced them, and most come from the sign-off run.
+"The sign-off run" is ``make signoff SIGNOFF_FLAGS=--record`` at commit ``27b483c``, which ran ``signoff run
+signoff/gju.toml -D variant=vt`` on the threshold-voltage database of the ninth run (``runs/vt-eco.rst``) and ended
+SIGNOFF PASS with 28 checks passed and none pending. At SS, setup is met by +0.33 ps on an input port path and by
+5.5 ps on internal paths. Hold is met by +1.7 ps at FF, and port skew is 36.7 ps against 50 ps. ``make views`` ran in
+the same ``make signoff``, built every view below from that database and read each one back. The run reused a build
+folder, so release 1.0, which needs the same run from a clean clone, has not been made.
 
 Query spine
 -----------
@@ -130,14 +133,18 @@ propagated clocks, ideal inputs and no derate or uncertainty on either side (``f
 ``res_valid``, ``res_last``, ``probe_ready`` and ``dim_ready``. The figures are taken from the ``clk`` pin, as the
 models state them, and show how far a top level that reads the models lands from flat timing.
 
-On the ninth run's ECO database (``runs/route-ninth.rst``, ``make views`` at ``06bbd51``) the models matched every
-input's setup and hold requirement to 0.0 ps at all three corners. The latest clock-to-output was within 14.5 ps of
-flat timing at slow, 9.3 ps at typical and 6.8 ps at fast. The models give the same figure as the earliest, which was
-up to 197.5 ps (slow), 148.1 ps (typical) and 119.2 ps (fast) later than flat timing, each on ``probe_ready``. The
+On the threshold-voltage database of the ninth run (``make views`` in the sign-off run at ``27b483c``) the models
+matched every input's setup and hold requirement to 0.0 ps at all three corners. The latest clock-to-output was
+within 14.5 ps of flat timing at slow, 9.3 ps at typical and 6.8 ps at fast. The models give the same figure as the
+earliest, which was up to 197.5 ps (slow), 148.1 ps (typical) and 119.2 ps (fast) later than flat timing, each on
+``probe_ready``. The ninth run's ECO database gave the same figures (``06bbd51``, ``runs/route-ninth.rst``), and the
 third ECO database of the eighth run gave 0.0, 14.4 and 198.9 ps at slow (``runs/route-eighth.rst``).
 
-The setup and hold margins at the ports against the budgets above are read from the Liberty models that
-``make views`` builds. No run has quoted them yet.
+The sign-off run times the port paths flat against the budgets above. The worst input path, ``probe_data[104]`` into
+``u_input.stat_reserved[1]``, meets setup at SS by +0.33 ps, which is also the block's worst setup slack. The outputs
+meet setup at SS by +116.1 ps (``dim_ready``) and hold at FF by +45.4 ps (``res_data[166]``). Hold at the inputs is
+not quoted on its own, but no path of the block has less than +1.7 ps at FF. No run has quoted the port margins as
+the Liberty models state them.
 
 Two properties of the models matter for hold at the top:
 
@@ -151,8 +158,8 @@ Scan and test
 -------------
 
 The block has 16 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``. Stitching in the eighth run made chains
-of 1,933 to 1,934 flops, and ``make check-targets`` read the same lengths on the second ECO database at ``09ce988``.
-``make scan-shift`` shifted all 16 chains on that database and again on the third, beside the sign-off run.
+of 1,933 to 1,934 flops. In the sign-off run ``make check-targets`` read the same lengths on the threshold-voltage
+database, and ``make scan-shift`` shifted all 16 chains on its netlist.
 
 ``make views`` writes the chains of the database as a DEF ``SCANCHAINS`` section (``build/views/gju_scan.def``, from
 ``flow/views/scan_def.tcl``), which a DFT tool reads with the netlist. The script first checks every link of every
@@ -209,11 +216,10 @@ sparser than that, or not aligned to it, leaves less of the limit to the block.
      - Source
    * - Functional, bench workload
      - 134.3 mW (estimate)
-     - The sign-off run (power, ``runs/signoff.csv``). The SRAMs' share is their typical-only Liberty figure, and its
-       size in this run is not recorded.
+     - The sign-off run (power, ``runs/signoff.csv``). Of it, 80.5 mW is the SRAMs' typical-only Liberty figure.
    * - Static IR drop, same workload
      - 1.65% (11.5 mV, estimate)
-     - The sign-off run (ir, ``README.md``), fed at the 232 points per rail.
+     - The sign-off run (ir), worst on ``VSS``, fed at the 232 points per rail. ``VDD`` drops 1.38%.
    * - Scan shift, MBIST
      - not measured
      - No run has measured power in these modes.
@@ -222,7 +228,7 @@ Keep-outs and layers
 --------------------
 
 - The abstract obstructs M1 to M7, so the chip routes across the block on M8 and M9 only. The obstructions do not
-  cover the whole die. On the ninth run's ECO database they cover 311.04 x 208.877 um from the origin, which leaves
+  cover the whole die. In the abstract of the sign-off run they cover 311.04 x 208.877 um from the origin, which leaves
   a strip 2.16 um wide on the east edge and 0.643 um on the north edge open on M1 to M7. The chip should keep its own
   routing out of that strip.
 - Signal pins sit on the die edge: M4 on the west edge, M5 on the south edge, 0.024 um wide and 0.288 um deep. The
@@ -242,10 +248,11 @@ of 5%. The following are therefore estimates:
 
 - every timing figure on a path into or out of a macro, and the timing models at the slow and fast corners where
   such a path sets an arc;
-- the SRAMs' share of the sign-off run's 134.3 mW and the static IR drop of 1.65% that rests on it.
+- the SRAMs' 80.5 mW of the sign-off run's 134.3 mW, and the static IR drop of 1.65% that rests on it.
 
-The router finished the third ECO database without a violation, and the sign-off run's routing check passed on it
-(``README.md``), so the layout adds no caveat of its own.
+The sign-off run's routing and LVS checks found no violation, open or short on the threshold-voltage database, and
+its DRC deck found none beyond the kit's stock markers in the 135 of 672 windows that it ran on. The layout adds no
+caveat of its own beyond that sample.
 
 Hand-off views
 --------------

@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
-# The views come from the final database, the ECO stage's. Another database can
-# stand in (VIEWS_ODB=...). Before routing, its SPEF and timing models rest on
-# placement estimates.
+# The views come from the final database, the threshold-voltage ECO's.
+# Another database can stand in (VIEWS_ODB=...). Before routing, its SPEF and
+# timing models rest on placement estimates.
 VIEWS_ODB ?= $(FINAL_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(FINAL_RESULTS)/6_final.gds
 VIEWS_CHAINS ?= $(FLOW_WORK)/scan_chains.txt

@@ -24,7 +24,7 @@ database rebuilt on a new machine from an empty `build/` with the same figures a
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, SS, 5% OCV, 30 ps uncertainty | 1.0 ns | WNS +0.33 ps (an input port path), internal paths +5.5 ps, extracted; met | sign-off (slack) |
-| Hold, 8 ps uncertainty | 0 ps at SS, TT and FF | +1.7 ps at FF, +10.0 ps at TT and +18.0 ps at SS, in every mode; met | sign-off (slack) |
+| Hold, 8 ps uncertainty | 0 ps at SS, TT and FF | +1.7 ps at FF and +10.0 ps at TT in every mode, +18.0 ps at SS (+11.1 ps in shift); met | sign-off (slack) |
 | Port skew, registers on port paths | within 50 ps of the mean clock arrival | 36.7 ps; met | sign-off (clocks) |
 | Slew and clock slew | Liberty limits; clock pins 60 ps at TT | no pin over either limit; worst clock pin 49.3 ps | sign-off (electrical, clocks) |
 | Throughput, cycles per run times lanes | at most 1,024 | 511.94 x 2 = 1,023.9 | sign-off (bench) |
@@ -74,7 +74,7 @@ Open:
   run). The band under level B is spread by the placement density alone.
 - Hand-off views: the Liberty models give the latest clock-to-output as the earliest as well, up to 197.5 ps above
   flat timing at slow (`probe_ready`), which would hide hold at a top, and the abstract's obstructions stop 2.16 um
-  short of the east edge and 0.643 um short of the north edge (`flow/views/README.rst`, ninth run's ECO database).
+  short of the east edge and 0.643 um short of the north edge (`flow/views/README.rst`, `make views` at `27b483c`).
   The block is flat, so flat timing across a hierarchy does not apply.
 
 Known weaknesses of the checks: three mutants survive, none with a bench test. `make proofs` (outside CI) proves on
