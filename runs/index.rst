@@ -407,3 +407,12 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      - 0 (router, sign-off routing, deck)
      - 23,496.3 cells (sign-off)
      - ``vt-eco.rst``
+   * - Ninth run, threshold-voltage ECO rebuilt by make, checks beside sign-off (``8d12434``)
+     - SLVT swaps (the same 27 cells), GDS, views; sign-off (SIGNOFF PASS, recorded) and the project's checks
+     - +0.33 (sign-off, SS, an input port path); +5.5 on internal paths
+     - 0 (sign-off)
+     - +1.7 at FF (sign-off)
+     - 0
+     - 0 (router, sign-off routing, deck)
+     - 23,496.3 cells (sign-off)
+     - ``vt-eco.rst``

@@ -110,6 +110,27 @@ database: inputs 0.0 ps at every corner, the latest clock-to-output within 14.5,
 fast, and the earliest up to 197.5, 148.1 and 119.2 ps late (``probe_ready``). The steps ran one after another from
 03:19 UTC, and the whole target ended at 04:13 UTC with no failed step, 2 h 7 min after it started.
 
+Second run with the checks beside the sign-off command
+------------------------------------------------------
+
+``make signoff`` then changed to run the project's checks one after another in the background while the sign-off
+command runs, with each step's start and end logged (``8d12434``). ``make signoff SIGNOFF_FLAGS=--record`` at that
+commit ran from 04:13 to 05:49 UTC in the same build folder. Since ``flow/vt_swap.tcl`` had changed (comments only),
+make ran the stage again on the ECO database. It swapped the same 27 cells with the same figures (setup +5.5 ps by its
+own report) and wrote a database of the same size, in 14 min with the final report and GDS. Then::
+
+    make signoff: sign-off command from 04:28:11
+    make signoff: scan-shift from 04:28:11
+    make signoff: bist-netlist to 04:51:22, exit status 0
+    make signoff: views to 05:15:21, exit status 0
+    SIGNOFF PASS gju: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    make signoff: sign-off command to 05:47:44
+    make signoff: check-targets to 05:49:06, exit status 0
+
+Every check passed, and ``runs/signoff.csv`` came out unchanged. The timing models' comparison and the LEF abstract
+were byte for byte those of the first run. The sign-off command took 79 min beside the checks against 70 min alone,
+and the whole target 1 h 35 min against 2 h 7 min.
+
 Not run or not shown
 --------------------
 

@@ -7,16 +7,16 @@ single-port run-store SRAMs, two 1R1W staging SRAMs, memory BIST and 16 scan cha
 
 ![Routed block, threshold-voltage ECO database of the ninth run](runs/gju_final.png)
 
-The block passes sign-off. `make signoff SIGNOFF_FLAGS=--record` at commit `27b483c` ran `signoff run
-signoff/gju.toml -D variant=vt` on the ninth run's database after its ECO stage and its threshold-voltage ECO
-(`runs/vt-eco.rst`), and it ended **SIGNOFF PASS** with 28 checks passed, none pending. The project's own checks in
-the same `make signoff` (`check-targets`, `scan-shift`, `bist-netlist`, `xcheck`, `bist-rtl` and `views`) passed on
-the same database. That run reused an existing build folder, so release 1.0, which needs the same run from a clean
-clone, has not been made.
+The block passes sign-off. `make signoff SIGNOFF_FLAGS=--record` at commit `8d12434` rebuilt the threshold-voltage
+ECO (`make vt`) on the ninth run's ECO database, ran `signoff run signoff/gju.toml -D variant=vt` and the project's
+own checks (`check-targets`, `scan-shift`, `bist-netlist`, `xcheck`, `bist-rtl` and `views`) on the result, and ended
+**SIGNOFF PASS** with 28 checks passed, none pending, and every project check passed (`runs/vt-eco.rst`). The first
+such run, at `27b483c`, gave the same figures. Both runs reused an existing build folder, so release 1.0, which needs
+the same run from a clean clone, has not been made.
 
 ## Targets and results
 
-Rows marked "sign-off" come from the recorded run at `27b483c` (`runs/signoff.csv`, `runs/vt-eco.rst`), and the
+Rows marked "sign-off" come from the recorded run at `8d12434` (`runs/signoff.csv`, `runs/vt-eco.rst`), and the
 others from the project's checks in the same `make signoff`. The database is the ninth run's: the eighth run's base
 database rebuilt on a new machine from an empty `build/` with the same figures at every stage
 (`runs/route-ninth.rst`), its ECO stage, and 27 cells swapped to SLVT by the threshold-voltage ECO.
@@ -63,9 +63,9 @@ antenna rules, so the antenna check does not apply.
 Open:
 
 - Release 1.0. It needs one `make signoff SIGNOFF_FLAGS=--record` from a clean clone with an empty build folder. The
-  passing run above reused a build folder whose base database was built by `make finish` at `d95aa74` (flow inputs up
-  to routing as at `27b483c`) and whose ECO stage ran at `6a131e6` (the same ECO scripts). The flow has repeated its
-  figures exactly at fixed thread counts (`runs/route-ninth.rst`), but a clean rebuild of `27b483c` has not been run.
+  passing runs above reused a build folder whose base database was built by `make finish` at `d95aa74` (flow inputs up
+  to routing as at `8d12434`) and whose ECO stage ran at `6a131e6` (the same ECO scripts). The flow has repeated its
+  figures exactly at fixed thread counts (`runs/route-ninth.rst`), but a clean rebuild of `8d12434` has not been run.
 - Setup margin. The worst setup path is an input port path at +0.33 ps, and internal paths stand at +5.5 ps because
   27 cells were swapped to SLVT, not because the head array's logic depth was cut. The RTL change that design review
   rows 21 and 34 point to has not been made (`runs/vt-eco.rst`).
@@ -74,7 +74,7 @@ Open:
   run). The band under level B is spread by the placement density alone.
 - Hand-off views: the Liberty models give the latest clock-to-output as the earliest as well, up to 197.5 ps above
   flat timing at slow (`probe_ready`), which would hide hold at a top, and the abstract's obstructions stop 2.16 um
-  short of the east edge and 0.643 um short of the north edge (`flow/views/README.rst`, `make views` at `27b483c`).
+  short of the east edge and 0.643 um short of the north edge (`flow/views/README.rst`, `make views` at `27b483c` and `8d12434`).
   The block is flat, so flat timing across a hierarchy does not apply.
 
 Known weaknesses of the checks: three mutants survive, none with a bench test. `make proofs` (outside CI) proves on
