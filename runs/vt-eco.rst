@@ -127,7 +127,9 @@ own report) and wrote a database of the same size, in 14 min with the final repo
     make signoff: sign-off command to 05:47:44
     make signoff: check-targets to 05:49:06, exit status 0
 
-Every check passed, and ``runs/signoff.csv`` came out unchanged. The timing models' comparison and the LEF abstract
+Every check passed, and ``runs/signoff.csv`` came out unchanged. The rebuilt ``vt/6_final.odb`` has the same SHA-256
+as the first run's (``dd82c55d...`` in both sign-off reports' inputs). The GDS differs in 1,362 bytes, the first of
+them in the date fields of the library and structure headers; we did not compare the rest. The timing models' comparison and the LEF abstract
 were byte for byte those of the first run. The sign-off command took 79 min beside the checks against 70 min alone,
 and the whole target 1 h 35 min against 2 h 7 min.
 
