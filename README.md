@@ -99,6 +99,8 @@ the stages after it need jemalloc (Debian package `libjemalloc2`), which `flow/o
     make signoff                 # rebuild what is out of date, signoff run, and the project's own checks
     make signoff SIGNOFF_FLAGS=--record    # the same, writing the run's figures to runs/signoff.csv
     make check-targets scan-shift bist-netlist latency xcheck    # the project's own checks one by one
+    python3 scripts/signoff_summary.py --report build/signoff/gju/report.json --steps build/signoff-steps --log LOG
+                                 # tables for a run record from make signoff's report, step logs and console log
     make clock-report            # insertion delay and skew by region
     make tree-reports            # timing after the tree, with global-route parasitics
     make views                   # hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
