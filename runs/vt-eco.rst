@@ -133,6 +133,16 @@ them in the date fields of the library and structure headers; we did not compare
 were byte for byte those of the first run. The sign-off command took 79 min beside the checks against 70 min alone,
 and the whole target 1 h 35 min against 2 h 7 min.
 
+Clock report on the final database
+----------------------------------
+
+``make clock-report CLOCK_ODB=build/flow/results/asap7/gju/vt/6_final.odb`` (1 min 16 s, functional mode, SS, wire
+parasitics estimated from placement, not extracted) read insertion delays of 403.3 to 510.5 ps over 30,887 register
+sinks, 107.2 ps of spread, the most in the easternmost strip below level B (106.4 ps). Of the 18 macros, 13 have
+their clock pin after the mean arrival of their interface registers, ``g_ram_b[5]`` the latest at 47.6 ps,
+``g_ram_b[2]`` at 45.4 ps and ``g_ram_b[1]`` at 41.4 ps. The plan wants each macro's clock about 50 ps ahead. The
+swaps touch no clock cell, so these are the ECO database's figures too.
+
 Not run or not shown
 --------------------
 

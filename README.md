@@ -70,19 +70,23 @@ Open:
   27 cells were swapped to SLVT, not because the head array's logic depth was cut. The RTL change that design review
   rows 21 and 34 point to has not been made (`runs/vt-eco.rst`).
 - The clock tree is still the tool's H-tree, not the designed trunk of `flow/clock_tree.tcl` (`runs/clock-second.rst`),
-  and the SRAM clock pins lag their registers by up to 49 ps where the plan wants a lead (`make clock-report`, eighth
-  run). The band under level B is spread by the placement density alone.
+  and the SRAM clock pins lag their registers by up to 47.6 ps where the plan wants a lead (`make clock-report` on the
+  final database with placement estimates, `runs/vt-eco.rst`). The band under level B is spread by the placement
+  density alone.
 - Hand-off views: the Liberty models give the latest clock-to-output as the earliest as well, up to 197.5 ps above
   flat timing at slow (`probe_ready`), which would hide hold at a top, and the abstract's obstructions stop 2.16 um
-  short of the east edge and 0.643 um short of the north edge (`flow/views/README.rst`, `make views` at `27b483c` and `8d12434`).
-  The block is flat, so flat timing across a hierarchy does not apply.
+  short of the east edge and 0.643 um short of the north edge (`flow/views/README.rst`, `make views` at `27b483c`
+  and `8d12434`). The block is flat, so flat timing across a hierarchy does not apply.
 
 Known weaknesses of the checks: three mutants survive, none with a bench test. `make proofs` (outside CI) proves on
 the smallest module that two of them cannot change a result (95 in the beat buffer's idle flag, 14 in the reducer's
 beat maximum while `test_mode` is low). Both proofs start from a state of zeros, and the step from the reducer to
 `res_data` is read from the RTL, not proved. Survivor 4, in the merge tree root's compare, stays a listed miss
 (`runs/survivors.rst`). The DRC deck runs on the windows that sign-off draws (135 of 672), not on the whole die.
-`make -n signoff` runs the sign-off command, because it shares a recipe line with sub-makes.
+`make -n signoff` runs the sign-off command, because it shares a recipe line with sub-makes. The threshold-voltage
+ECO times the block in one session with both corners loaded, where the port budgets' reference latency differs from
+sign-off's one-corner sessions, so it does not judge port paths as sign-off does and left the worst of them at
++0.33 ps.
 
 ## Building
 
