@@ -330,7 +330,7 @@ These register fields start a run and give its result. The full register map is 
    * - ``BIST_CYCLES``
      - 0x048
      - 15:0
-     - Length of the last run, 2,565.
+     - Cycles since the accepted start, 2,565 once the run has ended.
 
 The fail bits are read straight from the collars, so they can already be set while a run goes on. A result is final
 only once ``BIST_DONE`` reads 1. The probe and dimension sources must be stopped before the start, because a start
@@ -639,7 +639,7 @@ Not covered here:
 - The cycle model and the unit benches run on RTL only. The whole-block BIST runs on netlists are recorded in
   ``checks/gatesim/README.rst`` and ``runs/bist-macros.rst``, and the runs on the final netlists (19 cases each at
   ``09ce988`` and ``27b483c``) in ``runs/route-eighth.rst`` and ``runs/vt-eco.rst``.
-- The handshake is checked at one ``clk`` frequency. Its timing constraints (the maximum delay on the held buses) are
-  stated above and not yet in the SDC.
+- The handshake is checked at one ``clk`` frequency. The maximum delay on the held buses is in the crossing
+  constraints (``constraints/gju_crossings.sdc``).
 - The read-data register is clocked in every cycle, about 1,150 flops across the 18 wrappers. Gating it with the read
   of the previous cycle would save clock power, but needs a ``test_enable`` port that the wrappers do not have.

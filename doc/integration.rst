@@ -184,7 +184,8 @@ chain in the database against the chain file that stitching wrote.
    * - Capture
      - 1
      - 0
-     - Every clock gate is open, so a capture pulse clocks every flop.
+     - Every clock gate is open, so a capture pulse clocks every flop. ATPG pulses ``clk`` and ``pclk`` in separate
+       capture cycles.
 
 - In ``test_mode`` both reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` act on the flops directly. The
   tester must hold them high during shift.

@@ -136,7 +136,7 @@ its result beat stays stable until it is taken.
 
 Neither sender may wait for the other stream to be accepted. The block can take a whole table before the run that
 it belongs to, and a whole run before its table, as far as its buffers allow, and it never needs one stream to move
-for the other to be accepted beyond that.
+for the other to be accepted beyond that. With no run in the block, the dimension port takes 134 beats.
 
 Probe stream
 ------------
@@ -251,9 +251,12 @@ with four lanes) when all three of the following hold:
   run that ends in them, number at most ``W + 7``. Back-to-back runs therefore have at most ``1024 / LANES - 1``
   records each.
 
+This is a long-run rate. A single trailer may leave up to nine cycles off that pace, behind the records queued ahead
+of it.
+
 A table with ``U`` rows at or above the first key of its run's last beat costs ``ceil((U - 4) / 2)`` cycles when
-``U > 4``, and each result beat beyond the third condition costs one cycle. The specification (``join.rst``) gives the
-exact rules.
+``U > 4``, and each result beat beyond the third condition costs one cycle. The specification (``join.rst``) derives
+these costs.
 
 A row that is not queued behind other rows reaches the result port at most 10 cycles after its level-B read address
 is registered.
@@ -285,7 +288,8 @@ to ``CONTROL.CLEAR``.
    * - 0x008
      - ``STATUS``
      - RO
-     - Bit 0 ``BUSY``: a run, a table row or a result is in the block. Bit 1 ``BIST_RUNNING``. Bit 2 ``BIST_DONE``:
+     - Bit 0 ``BUSY``: a run, a table row or a result is in the block, or the input is discarding beats after a
+       framing error. Bit 1 ``BIST_RUNNING``. Bit 2 ``BIST_DONE``:
        the last accepted BIST run has ended (cleared by the next start). Bit 3 ``BIST_REFUSED``: the last BIST start was
        refused. Bit 4 ``BIST_FAIL``: some bit of ``BIST_FAIL`` is set.
    * - 0x010
@@ -308,7 +312,7 @@ to ``CONTROL.CLEAR``.
    * - 0x020
      - ``RESERVED_ROWS``
      - RO
-     - Probe rows received with the reserved key.
+     - Rows with the reserved key in accepted beats that belong to a run, discarded beats excluded.
    * - 0x024
      - ``FRAMING_ERRORS``
      - RO
@@ -328,7 +332,8 @@ to ``CONTROL.CLEAR``.
    * - 0x048
      - ``BIST_CYCLES``
      - RO
-     - Core cycles from the accepted start to the end of the last BIST run.
+     - Counts from 1 in the cycle after an accepted start and holds its final value (2,565) until the next start.
+       Cleared by a core reset.
 
 .. list-table:: Macro index in ``BIST_FAIL``
    :header-rows: 1
@@ -355,8 +360,8 @@ Built-in self-test
 ------------------
 
 A write of 1 to ``BIST_CONTROL.START`` is accepted only when the block is idle: no row of a run or table and no
-result is inside it, the input is between runs and no probe or dimension transfer takes place in the cycle of the
-decision. Otherwise, and always while a BIST run is in progress, the start is refused. ``STATUS.BIST_REFUSED`` is then set, and nothing else changes.
+result is inside it, the input is between runs and is not discarding beats after a framing error, and no probe or
+dimension transfer takes place in the cycle of the decision. Otherwise, and always while a BIST run is in progress, the start is refused. ``STATUS.BIST_REFUSED`` is then set, and nothing else changes.
 
 An accepted start clears ``BIST_FAIL``, ``BIST_DONE`` and ``BIST_REFUSED`` and runs March C- on all 18 macros in
 parallel. From the cycle after the start until the end, ``probe_ready`` and ``dim_ready`` are low, so no beat can be
@@ -380,12 +385,14 @@ A core reset alone drops every row, table and result inside the block, clears th
 and holds ``probe_ready``, ``dim_ready`` and ``res_valid`` low from the first cycle in which it takes effect. No
 transfer completes on any stream while the core reset is in effect. A transfer that completes in the two cycles
 between the falling pin and the reset taking effect is dropped with everything else. After the reset the sender must
-restart both streams at a run and table boundary. The first beats offered after the reset are accepted as soon as
-``probe_ready`` and ``dim_ready`` rise, at the latest two cycles after the reset ends. While the core reset is in
+restart both streams at a run and table boundary. ``probe_ready`` and ``dim_ready`` are high at the latest from the
+second rising edge of ``clk`` after the reset ends. While the core reset is in
 effect, every APB access completes with ``apb_pslverr`` high and read data 0. An access that is in flight when the
 core reset takes effect either completes normally or completes with ``apb_pslverr``, and in both cases the register
 holds either its old or its new value.
 
 An APB reset alone resets the APB slave and leaves the core running. An access that is in flight when it takes effect
-is abandoned by the APB master, and the core carries it out exactly once or not at all. Registers never take a value
+is abandoned by the APB master, and the core carries it out exactly once or not at all. The master drops ``apb_psel``
+by the rising edge of ``pclk`` at which the APB reset takes effect. ``apb_pready`` and ``apb_pslverr`` are low from
+the next edge. Registers never take a value
 that no write carried. The first access after the APB reset ends completes normally.

@@ -61,7 +61,8 @@ The flag for the next cycle is set when the beats held in the write register and
 input register, plus the beat that may be accepted in the current cycle, number at most 127. Both outcomes of the
 current transfer are compared beforehand, and the transfer selects between them last. A beat therefore only
 enters the write register when a macro word is free. With nothing taken out, the port accepts exactly 132 beats: 128
-macro words and the 4 output entries.
+macro words and the 4 output entries. The join's window takes two more before any run, so the block's dimension port
+takes 134.
 
 Reads. A read address is issued in cycle ``t`` when a written beat is waiting and an output entry is free for it, and
 the data are written into an output entry at the end of cycle ``t + 2``. Four output entries cover the loop from a pop
@@ -260,9 +261,12 @@ The join keeps every beat for exactly one cycle when, for every pair of beats ``
 With ``j = b`` this says that a beat's rows fit the four compared slots. With ``j < b`` it says that the window,
 refilled two rows a cycle, keeps up over the beats in between. Note that rows of a table below the first key of its
 run count against the run's first beats, because the join cannot drop them before the run starts. The model checks this rule on random runs and streams,
-and it never failed there. It is a sufficient rule that we have not proved. The exact behaviour is the following
-recurrence over cycles, which the model also runs and which predicts every wait of the cycle model. ``R`` counts rows
-that have left the window and ``E`` rows that have entered it. The window starts full (``R = 0``, ``E = 4``).
+and it never failed there. It is a sufficient rule that we have not proved. The model also runs the following
+recurrence over cycles. It is not the block's behaviour at a run's end: it makes the last beat wait until the table's
+last row is reached, whereas the block retires the last beat once its rows are covered, sends the trailer, and then
+discards the rest of the table while the next run's first beat waits (section Join). The recurrence therefore does not
+give the block's waits exactly, and we have not shown that it bounds them. ``R`` counts rows that have left the window
+and ``E`` rows that have entered it. The window starts full (``R = 0``, ``E = 4``).
 
 - In a cycle with beat ``b``, the beat retires when ``N(b) <= min(E, R + 4)``. Then ``R`` becomes ``min(A(b + 1), R +
   4, E)``, where the floor after a run's last beat is the next table's first row.
@@ -318,7 +322,7 @@ lanes (the two-lane figures are the same with ``P = 512``, except where noted):
    * - Same with two lanes, depth 8
      - Period 512 throughout.
    * - Records bunched, two a beat for 127 beats, 6 runs
-     - 725 hold cycles, as the record recurrence gives. Period 377 in steady state.
+     - 725 hold cycles, as the record recurrence gives. Period 376 in steady state.
    * - 60 random runs with fillers, ignored rows and short runs
      - Join waits 1,307 cycles, equal to the table-row recurrence.
    * - Record latency, not queued
