@@ -159,13 +159,17 @@ clean-flow:
 # .ci/run calls these one by one, with ci-flow in the background.
 RTL_FILES = $(shell python3 flow/design_files.py design.json)
 
-.PHONY: ci-function unit xcheck latency ci-early ci-check-floorplan
+.PHONY: ci-function unit merge-model xcheck latency ci-early ci-check-floorplan
 
 ci-function:
 	signoff run signoff/gju.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
 
 unit:
 	sh tb/unit/run.sh
+
+# Level-B and merge-tree schedule at both lane counts, with its random workloads.
+merge-model:
+	python3 model/level_b_schedule.py --workloads 500
 
 xcheck:
 	mkdir -p build/xcheck
@@ -194,6 +198,7 @@ include checks/targets.mk
 include checks/gatesim.mk
 include checks/bist.mk
 include checks/proofs.mk
+include checks/lanes.mk
 include flow/views.mk
 include flow/eco.mk
 include flow/vt.mk

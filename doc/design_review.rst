@@ -344,3 +344,17 @@ then closed setup, and its sign-off at ``27b483c`` passed (``runs/vt-eco.rst``).
      - On the ninth run's ECO database it swapped 27 cells. ``make signoff SIGNOFF_FLAGS=--record`` at ``27b483c``
        ended SIGNOFF PASS with setup at +0.33 ps (an input port path) and +5.5 ps on internal paths
        (``runs/vt-eco.rst``).
+
+   * - 37
+     - With four lanes, 30 back-to-back runs of three beats each left one trailer every 257 cycles instead of 256,
+       and sorted runs sent in shuffled two-beat chunks lost up to 6 cycles in 9 periods. Each leaf takes beats of its
+       own lanes ahead of the root, both leaves in the same cycles, and the reader ranked tied padding keys by lane
+       index and fetched a lane unconditionally only once it was empty, so a leaf waited three cycles for a read and
+       the root missed a cycle.
+     - serious at four lanes, none at two
+     - With four lanes a lane that holds fewer than five beats (in flight, buffered or at its head) is read ahead
+       of the forecast order, the one holding fewest first (``doc/merge_levels.rst``, Reader). Two lanes keep the
+       choice as laid out, and their synthesized netlist is the same as before.
+     - Cycle-model cases three-beat runs, short runs, two-beat chunks, clustered lanes and random workloads, which
+       fail with ``--floor 0``. ``make bench-lanes`` (``+test=short_runs`` and ``+test=shuffled_chunks`` at four and
+       two lanes). Netlist comparison in ``runs/four-lane-floor.rst``.

@@ -38,6 +38,10 @@ Sizes
      - ``5 L``
      - 20
      - 10
+   * - Held beats below which a lane is read first (floor)
+     - read latency + 2
+     - 5
+     - none
    * - Beats in each queue between levels
      - 2
      - 2
@@ -144,11 +148,15 @@ the macro returns it in cycle 1, and the wrapper register presents it in cycle 2
 set) travels beside it.
 
 In each cycle a lane is a candidate when its set is loaded and it still has beats of the run. Among the candidates
-the reader picks the smallest of (no need, run order, forecast key, lane index), with these terms.
+the reader picks the smallest of (no need, not short, held beats of a short lane, run order, forecast key, lane
+index), with these terms.
 
 - A lane has need when its head register, its buffered beats and the tag pipeline are all empty. Its beat goes
   straight to its head, so it may be read even when the buffer has no room. This keeps the merge from waiting on
   a lane forever when the buffer is full.
+- With four lanes, a lane is short when it holds fewer than five beats (in flight, buffered or at its head), and
+  among short lanes the one holding fewest is read first. A counter per lane rises with the lane's read and falls
+  with its pop. With two lanes no lane is short.
 - Other lanes are read only when the buffer has room. Room is registered one cycle ahead: the free slots must
   exceed the reads that will be in flight plus the beat being stored. It counts every read in flight as a slot
   and ignores slots freed in the same cycle, so it errs on the safe side.
@@ -161,6 +169,23 @@ after beat ``k`` is needed as soon as beat ``k`` is taken, which is in the order
 therefore forecast by the first key, not by the last key as in Knuth's row merge. With the last key the cycle
 model loses two cycles in its 48 random runs. The key of a beat in flight is not known for three cycles, so the
 reader may read the same lane up to three times ahead of its forecast. The release figure below covers that error.
+
+With two lanes the one merge unit takes beats in exactly that order. With four lanes it does not. A unit steps only
+when each input is valid or exhausted, so each leaf must keep a beat in its queue for the root, and each leaf takes
+beats of its own two lanes up to three beats ahead of the root, both leaves in the same cycles. A leaf can then take
+a lane's beats one per cycle while the forecast, which ranks by key, reads other lanes first, for example when all
+lanes hold padding and their keys tie. The lane's head empties, the leaf stops for the three cycles of the read, and
+the root misses a cycle. The floor closes this. A lane that is taken one beat per cycle needs four beats to cover
+its read: a beat taken in cycle ``t`` makes the lane short in ``t + 1``, and the read chosen then reaches the head in
+``t + 4``. At full rate the root takes one beat per cycle and only the leaf that fed it steps, so every beat taken is
+replaced in this way and the forecast fills the rest of the lead. Both leaves step together only while their queues
+refill after a run boundary. Several lanes then fall short at once and wait their turn for the read port, which the
+fifth beat covers, and the lane holding fewest, which will run dry first, is read first.
+
+The floor and the order were set with the cycle model's random workloads. With a floor of three it still loses a cycle
+in some clustered runs and random workloads. With a floor of four it lost one cycle in 1 of 20,000 workloads when
+short lanes were ranked by key, and in 2 of 80,000 when the lane holding fewest came first, each time at a run
+boundary. With a floor of five and that order it loses none in any case below.
 
 A read phase ends with its ``P``-th read. The set is then no longer loaded, the lanes may write it again, and the
 read pointer moves to the other set.
@@ -343,7 +368,9 @@ The long paths and how they are cut:
   a register, so ``pop`` only enables the head register's clock gate. Each lane's next list state is formed for
   both outcomes of its pop, and the pop selects between them last. No adder follows a pop, because the free slots
   are counted from the free mask and room is registered.
-- Reader choice. Six 34-bit compares of registered keys in parallel, then the address and the port flops.
+- Reader choice. Six 34-bit compares of registered keys in parallel (38 bits with the floor), then the address and
+  the port flops. The short flags compare registered counters with five. Each counter adds the lane's read and
+  selects its pop last.
 - Root to leaf. The leaf's output slot is taken from the queue's registered state, so the root's choice never
   reaches a leaf in the same cycle.
 
@@ -426,6 +453,7 @@ straight after its write phase and ``lane_pop`` never falls, that the tree gives
 beat of the first run to the last beat of the last run, that every run comes out as exactly ``P`` beats with every
 row once and keys never decreasing, that the block empties after the stream goes idle, and the latency remainder
 above. It exits non-zero when a check fails. Each case runs six runs back to back, random cases with eight seeds.
+``--floor 0`` runs the four-lane reader without the floor.
 
 Results with four lanes (slots is the worst buffer occupancy, used adds the reads in flight, lead is the cycles from
 the first read to the first output beat, stretch is the longest read phase beyond ``P``):
@@ -524,22 +552,58 @@ the first read to the first output beat, stretch is the longest read phase beyon
      - pass
    * - clustered lanes
      - 48
+     - 16
      - 19
-     - 22
      - 23
      - 0
-     - 3
-     - outside the stated patterns
+     - 0
+     - pass
+   * - three-beat runs
+     - 6
+     - 16
+     - 19
+     - 23
+     - 0
+     - 0
+     - pass
+   * - runs of 1, 2, 4, 5, 8, 16, 64, 128 and 255 beats
+     - 54
+     - 16
+     - 19
+     - 23
+     - 0
+     - 0
+     - pass
+   * - sorted runs in shuffled two-beat chunks
+     - 48
+     - 13
+     - 16
+     - 23
+     - 0
+     - 0
+     - pass
+   * - random workloads (200)
+     - 1,200
+     - 16
+     - 19
+     - 23
+     - 0
+     - 0
+     - pass
 
 With two lanes the full-rate cases use at most 6 slots (9 with reads in flight) with a lead of 11 cycles and no
-bubble, the stalled cases fill all 12 slots, and the clustered case loses nothing. Bubbles in the stalled cases are
-the stalls themselves. At full rate at most 16 slots (19 with reads in flight) are used, so 24 slots leave 5 spare
-before the reader would stop.
+bubble, and the stalled cases fill all 12 slots. Bubbles in the stalled cases are the stalls themselves. At full rate
+at most 16 slots (19 with reads in flight) are used, so 24 slots leave 5 spare before the reader would stop.
 
 The clustered case puts lane 0's keys evenly over a wide range and each other lane's keys in a narrow random band.
-When a band lies between two of lane 0's beats, leaf 0 needs lane 0's next beat before the root may choose the band,
-and the forecast does not yet have it. It loses up to 3 cycles over six runs. The throughput conditions in
-``interface.rst`` do not exclude such input.
+The short runs are padded as the input pads them, and the chunked runs are sorted runs sent in chunks of two beats
+in one shuffled order per seed. A random workload draws six runs of random length with keys from one of several
+families (uniform, a few repeated keys, shuffled sorted chunks, bands, ramps and lane-aligned bands), or mixes the
+families run by run. ``--workloads N`` sets their number (200 by default).
+
+Without the floor (``--floor 0``) the four-lane reader loses one cycle a run on three-beat runs and on runs of 4, 5
+and 64 beats, 2 to 6 cycles over six runs in each of the chunked cases, and 3 cycles in three of the clustered seeds.
+The two-lane figures are the same with and without it, because two lanes have no floor.
 
 Unit tests
 ----------
@@ -587,8 +651,6 @@ Weaknesses and open points
 - The reader forecasts by the first key, not the last key that the plan names, for the reason given under Reader.
 - The release makes the first run after an idle period wait ``5 L`` reads longer. Rows then rarely travel without
   waiting, so the six-cycle path is proven by the latency remainder and not by rows that show it end to end.
-- Clustered input as above loses a few cycles. A lower bound per input from the last row taken would let a unit
-  choose without the missing beat, at the cost of a multiplexer on the choice path. We have not built it.
 - The same trial synthesis gives, with four lanes, 32,300 cells for ``gju_level_b`` (8,150 flip-flops) and 25,400
   for ``gju_merge_tree`` (2,100 flip-flops). With two lanes it gives 8,700 and 3,000. The four 24-to-1 refill
   multiplexers of 256 bits are the largest logic in level B. Sharing one per leaf would halve them but put the

@@ -10,7 +10,7 @@ RUNS = 6
 
 
 class Geometry:
-    def __init__(self, lanes, slots=None, release=None, forecast="first"):
+    def __init__(self, lanes, slots=None, release=None, forecast="first", floor=None):
         self.lanes = lanes
         self.beat = lanes
         self.rows_per_lane = 1024 // lanes
@@ -23,6 +23,9 @@ class Geometry:
         self.levels = lanes.bit_length() - 1
         self.registered_head = 3 + 2 * self.levels <= LATENCY_BOUND
         self.forecast = forecast
+        # with four lanes a lane holding fewer beats than the floor is read first, the lane holding fewest ahead
+        # of the others
+        self.floor = (5 if lanes == 4 else 0) if floor is None else floor
 
     def write_place(self, lane, row):
         column = (lane + row) % self.lanes
@@ -61,7 +64,17 @@ class Beat:
 
 # LANE STREAMS
 
-def probe_keys(pattern, run, generator):
+def probe_keys(pattern, run, generator, seed):
+    if pattern == "short":
+        # a run of a few beats, padded with the reserved key up to 256 beats
+        beats = seed
+        return [10000 + 4 * index for index in range(4 * beats)] + [KEY_LIMIT] * (1024 - 4 * beats)
+    if pattern == "chunks":
+        # a sorted run sent in chunks of two beats, in one shuffled order for every run
+        order = list(range(128))
+        random.Random(seed).shuffle(order)
+        keys = [run * 4096 + 4 * index for index in range(1024)]
+        return [key for chunk in order for key in keys[8 * chunk: 8 * chunk + 8]]
     if pattern == "ascending":
         return [run * 1024 + index for index in range(1024)]
     if pattern == "descending":
@@ -89,13 +102,96 @@ def lane_streams(geometry, pattern, runs, seed):
                 base = generator.randint(0, 0x3FFFFFFF)
                 keys.append(sorted(base + generator.randint(0, 0x3FFF) for _ in range(geometry.rows_per_lane)))
         else:
-            probe = probe_keys(pattern, run, generator)
+            probe = probe_keys(pattern, run, generator, seed)
             keys = [[] for _ in range(lanes)]
             for beat in range(256):
                 keys[beat % lanes].extend(probe[4 * beat: 4 * beat + 4])
             keys = [sorted(lane_keys) for lane_keys in keys]
         streams.append([[Row(key, run) for key in lane_keys] for lane_keys in keys])
     return streams
+
+
+# RANDOM WORKLOADS
+# Runs of random length with keys drawn from one of several families, padded as the input pads them and dealt to
+# the lanes as formation deals them.
+
+def workload_beats(generator, family):
+    beats = generator.choice([generator.randint(1, 256), generator.randint(1, 12), 256, generator.randint(200, 256)])
+    count = 4 * beats
+    if family == "random":
+        keys = [generator.randint(0, KEY_LIMIT) for _ in range(count)]
+    elif family == "few keys":
+        values = [generator.randint(0, KEY_LIMIT) for _ in range(generator.randint(1, 6))] + [KEY_LIMIT]
+        keys = [generator.choice(values) for _ in range(count)]
+    elif family == "chunks":
+        size = 4 * generator.choice([1, 1, 2, 2, 3, 4, 5, 7, 8, 16, 32])
+        ordered = sorted(generator.randint(0, KEY_LIMIT - 1) for _ in range(count))
+        chunks = [ordered[index: index + size] for index in range(0, count, size)]
+        generator.shuffle(chunks)
+        keys = [key for chunk in chunks for key in chunk]
+    elif family == "bands":
+        bands = generator.choice([2, 3, 4, 5, 8])
+        widths = [2 ** generator.randint(2, 28) for _ in range(bands)]
+        bases = [generator.randint(0, KEY_LIMIT - width) for width in widths]
+        keys = []
+        for beat in range(beats):
+            band = generator.randrange(bands) if generator.random() < 0.3 else beat % bands
+            keys += [bases[band] + generator.randrange(widths[band]) for _ in range(4)]
+    elif family == "ramp":
+        step = generator.choice([0, 1, 3, 4, 16, 1000])
+        start = generator.randint(0, 1 << 31)
+        keys = [start + step * index for index in range(count)]
+        if generator.random() < 0.5:
+            keys.reverse()
+        if generator.random() < 0.3:
+            size = 4 * generator.choice([1, 2, 3])
+            chunks = [keys[index: index + size] for index in range(0, count, size)]
+            generator.shuffle(chunks)
+            keys = [key for chunk in chunks for key in chunk]
+    else:
+        keys = []
+        for beat in range(beats):
+            width = 1 << generator.choice([4, 20, 29])
+            keys += [((beat % 4) << 30) + generator.randrange(width) for _ in range(4)]
+    keys += [KEY_LIMIT] * (1024 - count)
+    return [sorted(keys[4 * beat: 4 * beat + 4]) for beat in range(256)]
+
+
+FAMILIES = ("random", "few keys", "chunks", "bands", "ramp", "lane bands")
+
+
+def workload_streams(geometry, seed, runs):
+    generator = random.Random(seed)
+    mixed = generator.random() < 0.5
+    family = generator.choice(FAMILIES)
+    streams = []
+    for run in range(runs):
+        beats = workload_beats(generator, generator.choice(FAMILIES) if mixed else family)
+        keys = [[] for _ in range(geometry.lanes)]
+        for beat, rows in enumerate(beats):
+            keys[beat % geometry.lanes].extend(rows)
+        streams.append([[Row(key, run) for key in sorted(lane_keys)] for lane_keys in keys])
+    return streams
+
+
+def workloads(geometry, count):
+    failed = 0
+    worst = {}
+    for seed in range(1, count + 1):
+        streams = workload_streams(geometry, seed, RUNS)
+        trace = simulate(geometry, streams, always, never)
+        failures, figures = check(geometry, streams, trace, True)
+        for key, value in figures.items():
+            worst[key] = max(worst.get(key, value), value)
+        if failures:
+            failed += 1
+            if failed <= 4:
+                print("    workload %d: %s" % (seed, failures[0]))
+    print("%-24s %5d %5s %5s %7s %7s %7s %6s  %s" % (
+        "random workloads", RUNS * count, worst.get("occupancy"), worst.get("used"), worst.get("lead"),
+        worst.get("stretch"), worst.get("bubbles"), worst.get("latency"),
+        "FAIL, %d of %d workloads" % (failed, count) if failed else "ok"))
+    return failed
 
 
 # BENCH SCENARIOS
@@ -365,14 +461,18 @@ class LevelB:
         for lane in range(lanes):
             if not readable or self.fetched[lane] == geometry.beats_per_lane:
                 continue
-            need = self.head[lane] is None and not self.lists[lane] and lane not in flying
+            held = int(self.head[lane] is not None) + len(self.lists[lane]) + flying.count(lane)
+            need = held == 0
             if not need and not room:
                 continue
-            rank = (int(not need), int(self.key_parity[lane] == self.read_set), self.key[lane], lane)
+            short = held < geometry.floor
+            depth = held if short else 0
+            rank = (int(not need), int(not short), depth, int(self.key_parity[lane] == self.read_set), self.key[lane],
+                    lane)
             if best is None or rank < best:
                 best = rank
         if best is not None:
-            self.decision = best[3]
+            self.decision = best[-1]
 
     def requests(self):
         counts = [0] * BANKS
@@ -682,7 +782,10 @@ def cases(geometry, seeds):
     result.append(("single, result stalls", "single", [1], random_pattern(8, 0.5), never, "stalled"))
     result.append(("random, lane gaps", "random", range(1, seeds + 1), always,
                    lambda cycle: period // 2 < cycle % (3 * period) < 2 * period, "stalled"))
-    result.append(("clustered", "clustered", range(1, seeds + 1), always, never, "outside"))
+    result.append(("clustered", "clustered", range(1, seeds + 1), always, never, "full"))
+    result.append(("three-beat runs", "short", [3], always, never, "full"))
+    result.append(("short runs", "short", [1, 2, 4, 5, 8, 16, 64, 128, 255], always, never, "full"))
+    result.append(("two-beat chunks", "chunks", range(1, seeds + 1), always, never, "full"))
     return result
 
 
@@ -693,17 +796,19 @@ def main():
     parser.add_argument("--slots", type=int)
     parser.add_argument("--release", type=int)
     parser.add_argument("--forecast", choices=("first", "last"), default="first")
+    parser.add_argument("--floor", type=int, help="held beats below which a lane is read first")
+    parser.add_argument("--workloads", type=int, default=200, help="random workloads of six runs each")
     parser.add_argument("--compare", metavar="LOG", help="compare the traces in a gju_merge_tree_tb log")
     arguments = parser.parse_args()
 
     if arguments.compare:
         lanes = arguments.lanes[0] if len(arguments.lanes) == 1 else 4
-        geometry = Geometry(lanes, arguments.slots, arguments.release, arguments.forecast)
+        geometry = Geometry(lanes, arguments.slots, arguments.release, arguments.forecast, arguments.floor)
         sys.exit(0 if compare(geometry, arguments.compare) else 1)
 
     failed = 0
     for lanes in arguments.lanes:
-        geometry = Geometry(lanes, arguments.slots, arguments.release, arguments.forecast)
+        geometry = Geometry(lanes, arguments.slots, arguments.release, arguments.forecast, arguments.floor)
         print("LANES %d: %d buffer slots, release after %d reads, forecast by the %s row"
               % (lanes, geometry.slots, geometry.release, geometry.forecast))
         print("%-24s %5s %5s %5s %7s %7s %7s %6s  %s" % (
@@ -715,18 +820,17 @@ def main():
                 streams = lane_streams(geometry, pattern, RUNS, seed)
                 trace = simulate(geometry, streams, ready, gap)
                 failures, figures = check(geometry, streams, trace, kind == "full")
-                if kind == "outside":
-                    failures = [text for text in failures if "bubbles" not in text and "read phase" not in text]
                 for key, value in figures.items():
                     worst[key] = max(worst.get(key, value), value)
                 notes.extend("seed %d: %s" % (seed, text) for text in failures)
             failed += bool(notes)
-            verdict = "FAIL" if notes else ("ok" if kind != "outside" else "info")
+            verdict = "FAIL" if notes else "ok"
             print("%-24s %5d %5s %5s %7s %7s %7s %6s  %s" % (
                 name, RUNS * len(seeds), worst.get("occupancy"), worst.get("used"), worst.get("lead"),
                 worst.get("stretch"), worst.get("bubbles"), worst.get("latency"), verdict))
             for note in notes[:4]:
                 print("    " + note)
+        failed += bool(workloads(geometry, arguments.workloads))
         print()
     print("MODEL FAIL" if failed else "MODEL PASS")
     sys.exit(1 if failed else 0)

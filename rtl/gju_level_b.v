@@ -116,29 +116,87 @@ module gju_level_b #(
   reg [LANES-1:0] winner;
   reg [33:0] rank [0:LANES-1];
   reg [LANES*LANES-1:0] ahead;   // ahead[LANES*i+k], i < k: lane i ranks at or before lane k
-  always @* begin : choose
-    integer lane;
-    integer other;
-    ahead = {LANES*LANES{1'b0}};
-    for (lane = 0; lane < LANES; lane = lane + 1) begin
-      need[lane] = readable & (fetched[lane] != LANE_BEATS) & lane_idle[lane] & ~in_flight[lane];
-      candidate[lane] = readable & (fetched[lane] != LANE_BEATS) & (need[lane] | room);
-      rank[lane] = {~need[lane], forecast_parity[lane] == read_set, forecast_key[lane]};
-    end
-    for (lane = 0; lane < LANES; lane = lane + 1) begin
-      for (other = lane + 1; other < LANES; other = other + 1)
-        ahead[LANES*lane+other] = rank[lane] <= rank[other];
-    end
-    for (lane = 0; lane < LANES; lane = lane + 1) begin
-      winner[lane] = candidate[lane];
-      for (other = 0; other < LANES; other = other + 1) begin
-        if (other < lane)
-          winner[lane] = winner[lane] & (~candidate[other] | ~ahead[LANES*other+lane]);
-        if (other > lane)
-          winner[lane] = winner[lane] & (~candidate[other] | ahead[LANES*lane+other]);
+
+  // With four lanes each leaf takes beats of its own two lanes, both leaves in the same cycles, so beats are not
+  // needed in the order of the forecast. A lane that holds fewer than FLOOR beats (in flight, buffered or at its
+  // head) is therefore read before the forecast order, the one holding fewest first, though still only with room.
+  // Two lanes keep the choice as it was laid out, so that their netlist stays the same.
+  generate
+    if (LANES == 4) begin : g_floor
+      localparam FLOOR = 5;
+      localparam HELD_BITS = clog2(SLOTS + 5);
+
+      reg [HELD_BITS-1:0] held [0:LANES-1];
+      reg [LANES-1:0] short;
+      reg [37:0] order [0:LANES-1];
+
+      always @* begin : choose
+        integer lane;
+        integer other;
+        ahead = {LANES*LANES{1'b0}};
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+          need[lane] = readable & (fetched[lane] != LANE_BEATS) & lane_idle[lane] & ~in_flight[lane];
+          candidate[lane] = readable & (fetched[lane] != LANE_BEATS) & (need[lane] | room);
+          short[lane] = held[lane] < FLOOR;
+          order[lane] = {~need[lane], ~short[lane], held[lane][2:0] & {3{short[lane]}},
+                         forecast_parity[lane] == read_set, forecast_key[lane]};
+        end
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+          for (other = lane + 1; other < LANES; other = other + 1)
+            ahead[LANES*lane+other] = order[lane] <= order[other];
+        end
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+          winner[lane] = candidate[lane];
+          for (other = 0; other < LANES; other = other + 1) begin
+            if (other < lane)
+              winner[lane] = winner[lane] & (~candidate[other] | ~ahead[LANES*other+lane]);
+            if (other > lane)
+              winner[lane] = winner[lane] & (~candidate[other] | ahead[LANES*lane+other]);
+          end
+        end
+      end
+
+      // HELD BEATS
+      // The pop arrives late from the leaves, so it selects between the two sums last.
+      always @(posedge clk) begin : depth
+        integer lane;
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+          if (rst)
+            held[lane] <= {HELD_BITS{1'b0}};
+          else if (head_pop[lane])
+            held[lane] <= held[lane] + winner[lane] - 1'b1;
+          else
+            held[lane] <= held[lane] + winner[lane];
+          if (!rst)
+            assert ((held[lane] == 0) == (lane_idle[lane] & ~in_flight[lane]));
+        end
+      end
+    end else begin : g_forecast
+      always @* begin : choose
+        integer lane;
+        integer other;
+        ahead = {LANES*LANES{1'b0}};
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+          need[lane] = readable & (fetched[lane] != LANE_BEATS) & lane_idle[lane] & ~in_flight[lane];
+          candidate[lane] = readable & (fetched[lane] != LANE_BEATS) & (need[lane] | room);
+          rank[lane] = {~need[lane], forecast_parity[lane] == read_set, forecast_key[lane]};
+        end
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+          for (other = lane + 1; other < LANES; other = other + 1)
+            ahead[LANES*lane+other] = rank[lane] <= rank[other];
+        end
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+          winner[lane] = candidate[lane];
+          for (other = 0; other < LANES; other = other + 1) begin
+            if (other < lane)
+              winner[lane] = winner[lane] & (~candidate[other] | ~ahead[LANES*other+lane]);
+            if (other > lane)
+              winner[lane] = winner[lane] & (~candidate[other] | ahead[LANES*lane+other]);
+          end
+        end
       end
     end
-  end
+  endgenerate
 
   assign issue = |candidate;
 

@@ -304,6 +304,7 @@ module gju_tb;
   int total_trailers = 0;
   int total_records = 0;
   longint trailer_cycles [$];
+  longint run_start_cycles [$];
   longint last_run_start = -1;
 
   bit [31:0] count_probe_rows = '0;
@@ -481,6 +482,7 @@ module gju_tb;
         report_error($sformatf("run %0d started %0d cycles after the previous one, under the %0d beat times of a run",
                                runs_closed, cycle - last_run_start, RUN_BEATS));
       last_run_start = cycle;
+      run_start_cycles.push_back(cycle);
     end
     for (int index = 0; index < 4; index++) begin
       row = data[64 * index +: 64];
@@ -562,6 +564,7 @@ module gju_tb;
     trailers_received = 0;
     records_received = 0;
     trailer_cycles.delete();
+    run_start_cycles.delete();
     last_run_start = -1;
     count_probe_rows = '0;
     count_dim_rows = '0;
@@ -2044,6 +2047,128 @@ module gju_tb;
     expect_idle();
   endtask
 
+  // SUSTAINED THROUGHPUT
+  // Runs back to back with res_ready high and both inputs offered at once, timed by the cycle in which each trailer
+  // is taken. A single trailer may sit a few cycles off the pace while the next one makes up for it, so the verdict
+  // is the span from the first trailer to the last. The periods off the pace are listed for the record.
+  task automatic check_pace(input string name, input int first_trailer, input int first_start, input int runs);
+    longint span;
+    longint expected;
+    longint interval;
+    longint shortest;
+    longint longest;
+    int off_pace;
+
+    expected = longint'(runs - 1) * period;
+    if (trailer_cycles.size() < first_trailer + runs || run_start_cycles.size() < first_start + runs) begin
+      report_error($sformatf("%s: %0d trailers and %0d run starts seen, %0d runs sent", name,
+                             trailer_cycles.size() - first_trailer, run_start_cycles.size() - first_start, runs));
+      return;
+    end
+
+    // Trailer periods
+    span = trailer_cycles[first_trailer + runs - 1] - trailer_cycles[first_trailer];
+    off_pace = 0;
+    for (int run = 1; run < runs; run++) begin
+      interval = trailer_cycles[first_trailer + run] - trailer_cycles[first_trailer + run - 1];
+      if (interval != period) begin
+        off_pace++;
+        $display("%s: trailer period %0d (run %0d to %0d) took %0d cycles, %s%0d", name, run, run - 1, run, interval,
+                 (interval > period) ? "+" : "", interval - period);
+      end
+    end
+    $display("%s: %0d lanes, %0d periods in %0d cycles, expected %0d, %0d off the %0d-cycle pace", name, lanes,
+             runs - 1, span, expected, off_pace, period);
+    $display("FIGURE %s_cycles %0d", name, span);
+    if (span != expected)
+      report_error($sformatf("%s: last trailer %0d cycles after the first, expected %0d (%0d runs at %0d cycles)",
+                             name, span, expected, runs, period));
+
+    // Run starts at the probe port
+    span = run_start_cycles[first_start + runs - 1] - run_start_cycles[first_start];
+    shortest = span;
+    longest = 0;
+    for (int run = 1; run < runs; run++) begin
+      interval = run_start_cycles[first_start + run] - run_start_cycles[first_start + run - 1];
+      shortest = (interval < shortest) ? interval : shortest;
+      longest = (interval > longest) ? interval : longest;
+    end
+    $display("%s: run starts %0d periods in %0d cycles, %0d to %0d apart", name, runs - 1, span, shortest, longest);
+    if (span > expected)
+      report_error($sformatf("%s: probe port fell behind, last run started %0d cycles after the first, limit %0d",
+                             name, span, expected));
+  endtask
+
+  task automatic test_short_runs();
+    int runs;
+    int first_trailer;
+    int first_start;
+    runs = 30;
+    first_trailer = trailer_cycles.size();
+    first_start = run_start_cycles.size();
+    watchdog_cycles = cycle + 4 * runs * period + 20000;
+    stop_stalls();
+    restart_conditions();
+    for (int run = 0; run < runs; run++) begin
+      for (int index = 0; index < 12; index++)
+        add_row(10000 + 4 * index, random_value(STIMULUS_STREAM));
+      require_conditions("short_runs");
+      queue_run();
+      queue_table();
+    end
+    wait_drained(runs * (period + 64) + 4000);
+    check_pace("short_runs", first_trailer, first_start, runs);
+    check_counters();
+    expect_idle();
+  endtask
+
+  // Chunks of two beats, in one order for every run
+  localparam int CHUNK_ROWS = 8;
+  int chunk_order [0:RUN_ROWS/CHUNK_ROWS-1];
+
+  task automatic test_shuffled_chunks();
+    int runs;
+    int chunks;
+    int other;
+    int chunk;
+    int first_trailer;
+    int first_start;
+    runs = 16;
+    chunks = RUN_ROWS / CHUNK_ROWS;
+    first_trailer = trailer_cycles.size();
+    first_start = run_start_cycles.size();
+    watchdog_cycles = cycle + 4 * runs * period + 20000;
+    stop_stalls();
+
+    for (int index = 0; index < chunks; index++)
+      chunk_order[index] = index;
+    for (int index = chunks - 1; index > 0; index--) begin
+      other = random_below(STIMULUS_STREAM, index + 1);
+      chunk = chunk_order[index];
+      chunk_order[index] = chunk_order[other];
+      chunk_order[other] = chunk;
+    end
+    $display("shuffled_chunks: chunk order %0d %0d %0d %0d ...", chunk_order[0], chunk_order[1], chunk_order[2],
+             chunk_order[3]);
+
+    restart_conditions();
+    for (int run = 0; run < runs; run++) begin
+      make_universe(RUN_ROWS, 32'h0100_0000 * (run + 1) + (random_word(STIMULUS_STREAM) & 32'hFFFF), 1);
+      if (universe_size != RUN_ROWS)
+        report_error($sformatf("shuffled_chunks: run %0d has %0d keys, expected %0d", run, universe_size, RUN_ROWS));
+      for (int index = 0; index < chunks; index++)
+        for (int row = 0; row < CHUNK_ROWS; row++)
+          add_row(universe[CHUNK_ROWS * chunk_order[index] + row], random_value(STIMULUS_STREAM));
+      require_conditions("shuffled_chunks");
+      queue_run();
+      queue_table();
+    end
+    wait_drained(runs * (period + 64) + 4000);
+    check_pace("shuffled_chunks", first_trailer, first_start, runs);
+    check_counters();
+    expect_idle();
+  endtask
+
   // CORE RESET
   task automatic core_reset_pulse(input int low_cycles, input bit access_inside, input bit access_after,
                                   input int after_runs);
@@ -2523,6 +2648,10 @@ module gju_tb;
       test_bist_fault();
     else if (test_name == "model")
       test_model();
+    else if (test_name == "short_runs")
+      test_short_runs();
+    else if (test_name == "shuffled_chunks")
+      test_shuffled_chunks();
     else
       report_error($sformatf("unknown test %s", test_name));
 
