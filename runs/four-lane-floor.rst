@@ -88,8 +88,7 @@ for the reader without the floor:
      - 88 workloads lose cycles
      - 0, at most 19 slots and reads in flight
 
-The stalled cases keep their figures, and every two-lane figure is unchanged. The run over 80,000 workloads of the
-committed model is listed under Not run or open unless it finished before the commit.
+The stalled cases keep their figures, and every two-lane figure is unchanged.
 
 Top-level bench at four and two lanes, ``make bench-lanes`` (the two new runs, and every run of ``design.json`` at
 four lanes), and ``make bench-lanes RTL=<the RTL before the fix>``. Figures are cycles from the first trailer to the

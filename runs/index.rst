@@ -416,3 +416,12 @@ Area is standard cells and macros, taps left out. Each record gives the tool's l
      - 0 (router, sign-off routing, deck)
      - 23,496.3 cells (sign-off)
      - ``vt-eco.rst``
+   * - Four-lane reader floor, two-lane synthesis compared (``68a8744``)
+     - synthesis only; the two-lane netlist is the same as before, so nothing after it was run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``four-lane-floor.rst``

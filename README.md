@@ -46,7 +46,11 @@ The RTL is frozen at commit `b13906f` (2026-12-20), the last commit that changed
 first layout: die 313.2 x 209.52 um, core 308.88 x 205.2 um. Later RTL changes need a reason from a report, a review or
 a failing test, named in the commit. The first such change is `fe0bd87` (2026-12-22): entry 0 of the lane head array
 keeps its segment one-hot for the segment buffer's selects, with the whole run's worst setup path as its reason
-(`runs/route-fourth.rst`). The figures in the table above are from the RTL of `fe0bd87`.
+(`runs/route-fourth.rst`). The second is `68a8744` (2026-12-24): with four lanes the level-B reader reads a lane that
+holds fewer than five beats ahead of its forecast, with lost cycles on short and shuffled runs at four lanes as its
+reason. It leaves the two-lane choice as it was, and `make synth` gives the same two-lane netlist before and after
+it (`runs/four-lane-floor.rst`). The figures in the table above are from the RTL of `fe0bd87` and hold for
+`68a8744`, whose netlist is the same.
 
 ## Status
 
@@ -59,6 +63,12 @@ setup paths within 5 ps swapped to SLVT against sign-off's parasitics, no wire c
 (targets, latency, scan shift, BIST fault simulation, four-state reset check). Every sign-off check passes on the
 final database, setup and hold in every mode and corner among them, and `signoff/pending` is empty. The kit has no
 antenna rules, so the antenna check does not apply.
+
+With four lanes, which the block supports but was not laid out at, the block keeps one run every 256 cycles on the
+inputs that lost cycles before `68a8744`: short runs, tied padding keys, clustered lanes and sorted runs in shuffled
+chunks (`make bench-lanes`, `make merge-model`, `runs/four-lane-floor.rst`). That rests on the cycle model's random
+workloads and the bench runs, not on a proof, and the four-lane block with the new reader logic has not been
+synthesized or timed.
 
 Open:
 
@@ -103,6 +113,8 @@ the stages after it need jemalloc (Debian package `libjemalloc2`), which `flow/o
     make signoff                 # rebuild what is out of date, signoff run, and the project's own checks
     make signoff SIGNOFF_FLAGS=--record    # the same, writing the run's figures to runs/signoff.csv
     make check-targets scan-shift bist-netlist latency xcheck    # the project's own checks one by one
+    make merge-model             # level-B and merge-tree cycle model at both lane counts, with random workloads
+    make bench-lanes             # top-level bench at four and two lanes: sustained pace of short and shuffled runs
     python3 scripts/signoff_summary.py --report build/signoff/gju/report.json --steps build/signoff-steps --log LOG
                                  # tables for a run record from make signoff's report, step logs and console log
     make clock-report            # insertion delay and skew by region
