@@ -88,7 +88,9 @@ for the reader without the floor:
      - 88 workloads lose cycles
      - 0, at most 19 slots and reads in flight
 
-The stalled cases keep their figures, and every two-lane figure is unchanged.
+The stalled cases keep their figures, and every two-lane figure is unchanged. The committed model with
+``--lanes 4 --workloads 80000`` (16:58 to 18:33 UTC, one core) passed every case, with no workload losing a cycle
+and at most 19 slots and reads in flight.
 
 Top-level bench at four and two lanes, ``make bench-lanes`` (the two new runs, and every run of ``design.json`` at
 four lanes), and ``make bench-lanes RTL=<the RTL before the fix>``. Figures are cycles from the first trailer to the
@@ -132,8 +134,9 @@ Two-lane netlist
 ----------------
 
 The two-lane netlist does not change. We read ``gju_level_b`` at ``LANES = 2`` with ``read_slang`` before and after
-and wrote both as RTLIL without source attributes: the files are identical. We then ran ``make synth`` on a clone of
-the commit before the fix and on the same clone with the fixed ``rtl/gju_level_b.v``, each in an empty build folder:
+and wrote both as RTLIL without source attributes: the files are identical. We then ran ``make floorplan`` (synthesis,
+floorplan, scan swap, taps and grid) on a clone of ``516861f``, whose RTL is that before the fix, and on the same
+clone with the ``rtl/gju_level_b.v`` of ``68a8744``, each in an empty build folder:
 
 .. list-table::
    :header-rows: 1
@@ -143,16 +146,17 @@ the commit before the fix and on the same clone with the fixed ``rtl/gju_level_b
      - Comparison
    * - ``1_2_yosys.v`` without its attribute lines
      - identical, 837,323 lines, SHA-256 ``f34cc091a564...``
-   * - ``1_synth.sdc``
+   * - ``1_synth.odb`` and ``2_floorplan.odb``
+     - 3 bytes differ in each: the source-location property of the level-B write-data clock gate,
+       ``rtl/gju_level_b.v:248`` before and ``:306`` after
+   * - ``1_synth.sdc`` and ``2_floorplan.sdc``
      - identical
-   * - ``1_synth.odb``
-     - 3 bytes differ: the source-location property of the level-B write-data clock gate, ``rtl/gju_level_b.v:248``
-       before and ``:306`` after
 
 The source locations are not connectivity and reach neither the layout nor the netlists that sign-off reads, so
-the signed-off database and its figures stand for the fixed RTL. The function checks at two lanes
-(``make ci-function``: lock, design, bench, coverage and mutants) passed with the same coverage, the same mutant
-scores and the same three survivors.
+the signed-off database and its figures stand for the fixed RTL. In ``.ci/run`` on a clean clone of ``9abff61``
+(empty HOME, 9 of 9 steps passed in 16 minutes), the function checks at two lanes (lock, design, bench, coverage and
+mutants) passed with lines 100.0%, branches 99.8%, mutants 93.3% and 95.0% and the same three survivors as before,
+and ``make merge-model`` and ``make bench-lanes`` passed.
 
 Not run or open
 ---------------
